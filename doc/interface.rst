@@ -1,0 +1,162 @@
+=============================
+Cheviot-OEC interface specification
+=============================
+
+This is what the NIC sees at the block's ports and registers. Message and template formats
+are in the design plan (doc/plan.rst), under Messages and Templates.
+
+Ports
+=====
+
+======================= ===== ======= ========= ==================================================
+port                    dir   width   clock     meaning
+======================= ===== ======= ========= ==================================================
+clk                     in    1                 core clock, 900 MHz
+rst_n                   in    1       async     core reset, active low
+reg_clk                 in    1                 register port clock, 100 MHz
+reg_rst_n               in    1       async     register port reset, active low
+host_in_tvalid          in    1       clk       host to encoder, AXI4-Stream slave
+host_in_tready          out   1       clk
+host_in_tdata           in    256     clk
+host_in_tkeep           in    32      clk
+host_in_tlast           in    1       clk
+host_in_tuser           in    8       clk       session ID
+host_out_tvalid         out   1       clk       decoder to host, AXI4-Stream master
+host_out_tready         in    1       clk
+host_out_tdata          out   256     clk
+host_out_tkeep          out   32      clk
+host_out_tlast          out   1       clk
+host_out_tuser          out   16      clk       [7:0] session ID, [15:8] status on TLAST
+wire_out_tvalid         out   1       clk       encoder to wire, AXI4-Stream master
+wire_out_tready         in    1       clk
+wire_out_tdata          out   256     clk
+wire_out_tkeep          out   32      clk
+wire_out_tlast          out   1       clk
+wire_out_tuser          out   16      clk       [7:0] session ID, [15:8] status on TLAST
+wire_in_tvalid          in    1       clk       wire to decoder, AXI4-Stream slave
+wire_in_tready          out   1       clk
+wire_in_tdata           in    256     clk
+wire_in_tkeep           in    32      clk
+wire_in_tlast           in    1       clk
+wire_in_tuser           in    8       clk       session ID
+reg_req                 in    1       reg_clk   request, four-phase handshake
+reg_we                  in    1       reg_clk   1 write, 0 read
+reg_addr                in    16      reg_clk   word address
+reg_wdata               in    32      reg_clk   write data
+reg_ack                 out   1       reg_clk   acknowledge
+reg_rdata               out   32      reg_clk   read data, valid while reg_ack is high
+scan_en                 in    1                 scan shift enable, 0 in functional use
+scan_in                 in    16                scan chain inputs
+scan_out                out   16                scan chain outputs, low until scan insertion
+======================= ===== ======= ========= ==================================================
+
+Every stream port is registered at the block's edge. ``host_in_tready`` and ``wire_in_tready``
+come from registers and may fall in any cycle. The block never drops a beat that it has
+accepted. ``host_out_tvalid`` and ``wire_out_tvalid`` stay high, with their data unchanged, until
+the beat is transferred.
+
+Register port
+=============
+
+The register port is a four-phase handshake on ``reg_clk``. The requester raises ``reg_req``
+with ``reg_we``, ``reg_addr`` and ``reg_wdata`` stable and holds them until ``reg_ack`` is high.
+It then drops ``reg_req``, and the block drops ``reg_ack``. A new request may start only once
+``reg_ack`` is low. ``reg_rdata`` is valid while ``reg_ack`` is high.
+
+Register map
+------------
+
+Addresses are 32-bit word addresses. ``reg_addr[15:12]`` selects the region.
+
+============== ================== ====== ===============================================================
+address        name               access meaning
+============== ================== ====== ===============================================================
+0x0000         ID                 R      0x4F45_4301
+0x0001         CONTROL            W      bit 0: clear the order table; the acknowledge follows the last entry
+0x0002         ENC_MESSAGES       R      wire messages transferred
+0x0003         DEC_MESSAGES       R      host messages transferred
+0x0004         ENC_FAULTS         R      wire messages transferred with a non-zero status
+0x0005         DEC_FAULTS         R      host messages transferred with a non-zero status
+0x0006         ENC_STALLS         R      encoder stall cycles under the stall rules
+0x0007         DEC_STALLS         R      decoder stall cycles under the stall rules
+0x1000-0x17FF  ENC_PROGRAM        RW     ``{template[5:0], word[2:0], operation[1:0]}``
+0x2000-0x27FF  DEC_PROGRAM        RW     the same, decode
+0x3000-0x30FF  ENC_HEADER         RW     ``{template[5:0], word, half}``; half 0 is bits 31:0
+0x4000-0x40FF  DEC_HEADER         RW     the same, decode
+0x5000-0x50FF  ENC_SEQUENCE       RW     ``session[7:0]``: next outbound number
+0x6000-0x60FF  DEC_SEQUENCE       RW     ``session[7:0]``: next expected inbound number
+0x7000-0x7FFF  ORDER_TABLE        RW     ``{index[9:0], lane[1:0]}``; lane 0 is bits 31:0
+============== ================== ====== ===============================================================
+
+Other addresses read as zero and ignore writes. Every request is acknowledged. The counters
+wrap at 2^32 and clear on a core reset.
+
+Wide words are written through one 128-bit staging register. A write to operation 0 to 2 of a
+program word, half 0 of a header word, or lane 0 to 2 of an order-table entry, goes to the
+staging register only. A write to operation 3, half 1 or lane 3 writes the whole RAM word, from
+the staging register and the new data, and its acknowledge follows the RAM write. A commit
+uses whatever was last staged, from any region. A read returns the addressed 32 bits of the
+RAM word.
+
+Field programs are held in two RAMs per engine. Word ``w`` of template ``t`` stands in RAM
+``w mod 2`` at row ``4*t + w/2``, so the words of one beat alternate between the RAMs.
+
+Requests that meet on one resource
+==================================
+
+============================================== =====================================================================
+case                                           outcome
+============================================== =====================================================================
+register access and an engine on one RAM       the access waits for a cycle in which the engine leaves the RAM's
+                                               port free, and after 16 cycles takes one, stalling the engine a cycle
+template rewritten while a message uses it     the message may use old or new words of it; the host must not
+                                               rewrite a template while its messages are in the block
+register write of a sequence number in use     see Sequence numbers in the design plan: it becomes the session's
+                                               newest value, and older write-backs do not overwrite it
+two sessions that share a sequence RAM word    independent: the write mask picks the half
+back-to-back messages of one session           each counts from the one before (forwarded until committed)
+insert and lookup in one order-table bank      one access per bank per cycle; the insert waits in the write buffer
+                                               and takes the bank after two cycles or when the buffer is full, and
+                                               the lookup then stalls one cycle
+insert then lookup of one index                a lookup sees every insert whose host message's first beat was
+                                               transferred before the response's first wire beat
+register write of an order-table entry and an  the order is free; the host must not write an entry that an order in
+insert of the same index                       flight is inserting
+register read of an entry just inserted        returns the RAM word; inserts reach the RAM within three cycles
+clear command during traffic                   entries inserted during the clear may or may not survive
+back-pressure on an output                     the engine stops; the skid buffer fills and TREADY falls
+============================================== =====================================================================
+
+Resets
+======
+
+Both reset pins are asserted and released asynchronously by the NIC. Each passes a two-flop
+synchronizer in its own domain, and every flop then uses the synchronized reset synchronously.
+
+Core reset alone (``rst_n``)
+  Every message in flight is discarded and the skid buffers are emptied. ``host_in_tready``,
+  ``wire_in_tready``, ``host_out_tvalid`` and ``wire_out_tvalid`` are low from the second
+  ``clk`` edge after ``rst_n`` falls until after it rises. RAM contents are kept. A discarded
+  message consumes no sequence number. An order-table insert already queued may be lost, and
+  then its message was never sent. The counters clear. The stream neighbours see the same reset
+  and restart at the first beat of a message: the host and the wire side abandon a partly sent
+  message, and the MAC drops a wire message cut short. A register request pending, or made
+  during the reset, is served once the core is out of reset. A register access that the core
+  had completed before the reset is not repeated, because the core side of the handshake is
+  reset only by ``reg_rst_n``.
+
+Register port reset alone (``reg_rst_n``)
+  ``reg_ack`` falls and no request is accepted until the reset ends. A RAM write already
+  started by the core completes. The core side of the handshake returns to idle, and a clear
+  command still running stops, leaving the table partly cleared.
+
+No port accepts a transfer while the logic behind it is in reset. The first request or beat
+offered in the first cycle after a reset ends is accepted once TREADY or the handshake allows,
+and is handled as at any other time.
+
+Scan
+====
+
+In the ``shift`` mode the tester drives ``clk`` and ``reg_clk`` together at 100 MHz from one
+source, holds ``scan_en`` high and shifts 16 chains from ``scan_in`` to ``scan_out``.
+``scan_en`` is low in functional use.
