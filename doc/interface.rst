@@ -1,9 +1,9 @@
-=============================
+===================================
 Cheviot-OEC interface specification
-=============================
+===================================
 
 This is what the NIC sees at the block's ports and registers. Message and template formats
-are in the design plan (doc/plan.rst), under Messages and Templates.
+are in the Cheviot-OEC design plan, sections Messages and Templates.
 
 Ports
 =====
@@ -111,7 +111,7 @@ register access and an engine on one RAM       the access waits for a cycle in w
                                                port free, and after 16 cycles takes one, stalling the engine a cycle
 template rewritten while a message uses it     the message may use old or new words of it; the host must not
                                                rewrite a template while its messages are in the block
-register write of a sequence number in use     see Sequence numbers in the design plan: it becomes the session's
+register write of a sequence number in use     it becomes the session's
                                                newest value, and older write-backs do not overwrite it
 two sessions that share a sequence RAM word    independent: the write mask picks the half
 back-to-back messages of one session           each counts from the one before (forwarded until committed)
@@ -122,8 +122,11 @@ insert then lookup of one index                a lookup sees every insert whose 
                                                transferred before the response's first wire beat
 register write of an order-table entry and an  the order is free; the host must not write an entry that an order in
 insert of the same index                       flight is inserting
-register read of an entry just inserted        returns the RAM word; inserts reach the RAM within three cycles
-clear command during traffic                   entries inserted during the clear may or may not survive
+register read of an entry just inserted        returns the RAM word; an insert reaches the RAM at most three cycles
+                                               after its message's first beat reaches the decode stage
+clear command during traffic                   not allowed: the clear takes every bank for 256 cycles, lookups
+                                               stall, inserts made during it may be lost, and neither the
+                                               latency cap nor the throughput holds
 back-pressure on an output                     the engine stops; the skid buffer fills and TREADY falls
 ============================================== =====================================================================
 
@@ -132,6 +135,10 @@ Resets
 
 Both reset pins are asserted and released asynchronously by the NIC. Each passes a two-flop
 synchronizer in its own domain, and every flop then uses the synchronized reset synchronously.
+``reg_rst_n`` also passes a second two-flop synchronizer into the ``clk`` domain, for the core
+side of the register handshake. Both clocks run during a reset, and each reset is held low for
+at least three cycles of its own clock (of ``reg_clk`` for ``reg_rst_n``, which covers the
+faster ``clk`` too).
 
 Core reset alone (``rst_n``)
   Every message in flight is discarded and the skid buffers are emptied. ``host_in_tready``,

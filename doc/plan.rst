@@ -1,6 +1,6 @@
-=====================
+=======================
 Cheviot-OEC design plan
-=====================
+=======================
 
 Cheviot-OEC is the binary order-entry codec of the trading NIC. It encodes host orders into the
 exchange's binary template messages and decodes the exchange's responses for all order
@@ -9,8 +9,8 @@ sessions. It is one flat block in ASAP7, closed at 900 MHz at the slow corner (S
 carried through the late kit update by an ECO on the signed-off database.
 
 The ports, registers and the outcome of every request that can meet another on one resource are
-in the interface specification (doc/interface.rst). This document covers the function, the
-units, the memories, the pipelines and the physical plan.
+in the Cheviot-OEC interface specification. This document covers the function, the units, the
+pipelines, the memories and the physical plan.
 
 Messages
 ========
@@ -177,8 +177,9 @@ A found entry is restored into host beat 0: host identifier at bytes 8 to 15, pr
 quantity at 20 to 22 and template at byte 23, over whatever the operations put there. An unknown
 order leaves bytes 8 to 23 zero.
 
-Power-up leaves the table's contents random. The host clears it through the control register
-before traffic. An entry stays valid until the host overwrites it by a new order of the same
+Power-up leaves every RAM random: template headers (valid bits included), field programs,
+sequence numbers and the order table. Before traffic the host loads every template and sequence
+number that it will use and clears the order table through the CONTROL register. An entry stays valid until the host overwrites it by a new order of the same
 index, or writes it through the register port. No response closes an entry, because only the
 host knows which response is an order's last.
 
@@ -289,13 +290,14 @@ Encode latency cap
 Encode latency is the number of cycles from the transfer of a message's first host beat to the
 transfer of its first wire beat. It is at most 9 for every message whose first beat finds the
 skid buffer empty and the wire sink ready, and whose template keeps the rules above. Beat 0 can
-then meet at most two stalls: a second program word or a third price (one cycle), and a
-register access stealing the program or header RAM (one cycle). The base of 7 plus 2 gives 9.
+then meet at most two stalls: a second program word (one cycle), and a register access stealing
+the program or header RAM (one cycle). The base of 7 plus 2 gives 9.
 Cycles spent queueing behind earlier messages are counted apart, as the testbench's
 ``enc_queue_cycles``: when the previous message's last wire beat is transferred at edge ``p``,
 the message cannot leave before ``p+1``, so its queueing is ``max(0, p + 1 - (n + 7))`` cycles.
-The cap applies to latency less queueing, for every message during whose latency the wire sink
-stayed ready.
+The skid buffer is not visible at the ports, so the testbench holds latency less queueing to the
+cap, for every message during whose latency the wire sink stayed ready. A first beat that found
+the skid buffer holding beats waited only for earlier messages, and that wait is its queueing.
 
 Decode
 ------
