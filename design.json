@@ -8,6 +8,29 @@
     "rtl/oec_sram_128x64.sv",
     "rtl/oec_sram_2p_128x64.sv",
     "rtl/oec_sram_2p_64x64.sv",
+    "rtl/oec_price_scaler.sv",
+    "rtl/oec_enc_access.sv",
+    "rtl/oec_enc_sequencer.sv",
+    "rtl/oec_enc_crossbar.sv",
+    "rtl/oec_enc_stamper.sv",
+    "rtl/oec_enc_output.sv",
+    "rtl/oec_encoder.sv",
+    "rtl/oec_dec_access.sv",
+    "rtl/oec_dec_field.sv",
+    "rtl/oec_dec_sequencer.sv",
+    "rtl/oec_dec_select.sv",
+    "rtl/oec_dec_crossbar.sv",
+    "rtl/oec_dec_walk.sv",
+    "rtl/oec_dec_scale.sv",
+    "rtl/oec_dec_stamper.sv",
+    "rtl/oec_dec_output.sv",
+    "rtl/oec_decoder.sv",
+    "rtl/oec_skid_buffer.sv",
+    "rtl/oec_order_table.sv",
+    "rtl/oec_reg_front.sv",
+    "rtl/oec_reg_access.sv",
+    "rtl/oec_reg_counters.sv",
+    "rtl/oec_reg_port.sv",
     "rtl/cheviot_oec.sv"
   ],
   "inc": [],
@@ -24,7 +47,17 @@
     "data": [],
     "seconds": 40,
     "timescale": "1ns/1ps",
-    "plusargs": ["+test=workload"]
+    "plusargs": ["+test=workload",
+                 "+test=back_to_back",
+                 "+test=backpressure",
+                 "+test=core_reset",
+                 "+test=reg_reset",
+                 "+test=registers",
+                 "+test=groups",
+                 "+test=stalls",
+                 "+test=prices",
+                 "+test=faults",
+                 "+test=order_banks"]
   },
   "spec": "doc/plan.rst",
   "model": "model/oec_model_pkg.sv",

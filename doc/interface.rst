@@ -77,8 +77,8 @@ address        name               access meaning
 0x0003         DEC_MESSAGES       R      host messages transferred
 0x0004         ENC_FAULTS         R      wire messages transferred with a non-zero status
 0x0005         DEC_FAULTS         R      host messages transferred with a non-zero status
-0x0006         ENC_STALLS         R      encoder stall cycles under the stall rules
-0x0007         DEC_STALLS         R      decoder stall cycles under the stall rules
+0x0006         ENC_STALLS         R      encoder stall cycles: extra passes, register steals, stamper bubbles
+0x0007         DEC_STALLS         R      decoder stall cycles, counted alike
 0x1000-0x17FF  ENC_PROGRAM        RW     ``{template[5:0], word[2:0], operation[1:0]}``
 0x2000-0x27FF  DEC_PROGRAM        RW     the same, decode
 0x3000-0x30FF  ENC_HEADER         RW     ``{template[5:0], word, half}``; half 0 is bits 31:0
@@ -111,15 +111,18 @@ register access and an engine on one RAM       the access waits for a cycle in w
                                                port free, and after 16 cycles takes one, stalling the engine a cycle
 template rewritten while a message uses it     the message may use old or new words of it; the host must not
                                                rewrite a template while its messages are in the block
-register write of a sequence number in use     it becomes the session's
-                                               newest value, and older write-backs do not overwrite it
+register write of a sequence number in use     it becomes the session's newest value, and older write-backs do
+                                               not overwrite it; messages whose first beat is transferred after the
+                                               acknowledge count from it
 two sessions that share a sequence RAM word    independent: the write mask picks the half
 back-to-back messages of one session           each counts from the one before (forwarded until committed)
 insert and lookup in one order-table bank      one access per bank per cycle; the insert waits in the write buffer
-                                               and takes the bank after two cycles or when the buffer is full, and
-                                               the lookup then stalls one cycle
-insert then lookup of one index                a lookup sees every insert whose host message's first beat was
-                                               transferred before the response's first wire beat
+                                               and takes its bank by its third cycle at the latest, and a lookup
+                                               of that bank then stalls one cycle
+insert then lookup of one index                a lookup sees every insert whose wire message's first beat was
+                                               transferred before the response's first wire beat; an insert is
+                                               made before its own wire message can leave, so a response to a
+                                               sent order always finds it
 register write of an order-table entry and an  the order is free; the host must not write an entry that an order in
 insert of the same index                       flight is inserting
 register read of an entry just inserted        returns the RAM word; an insert reaches the RAM at most three cycles

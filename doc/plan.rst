@@ -95,7 +95,10 @@ bits      field        meaning
 
 Operation ``n`` of a word is bits ``32*n+31:32*n``. Where two operations write one byte, the
 higher-numbered operation of the later word wins. Bytes of a field that fall outside the beat
-of its word are dropped.
+of its word are dropped. ``SEQ`` writes the 32-bit number and encode ``ORDER`` the order index,
+each zero-extended to the field's size. A ``words`` value of 0 acts as 1 and one above 8 as 8,
+and words that map past the fixed part are not run. A source fault (below) marks the message
+malformed even where the field's bytes are later overwritten or dropped.
 
 ========= ======================================================================================
 kind      encode                                      decode
@@ -169,8 +172,8 @@ bits        field            written from
 127         valid            1 on an insert
 =========== ================ ==========================
 
-An encode message whose template holds an ``ORDER`` operation inserts its entry when its first
-beat reaches the decode stage, whatever status the message later gets. An order index of 1,024
+An encode message whose template holds an ``ORDER`` operation in the words of beat 0 inserts
+its entry once, when that word reaches the decode stage, whatever status the message later gets. An order index of 1,024
 or more inserts nothing and marks the message malformed. The decoder looks up the client order
 ID of a response. An ID of 1,024 or more, or an entry whose valid bit is 0, is an unknown order.
 A found entry is restored into host beat 0: host identifier at bytes 8 to 15, price at 16 to 19,
@@ -192,8 +195,9 @@ encode and the next expected inbound number on decode.
 * Encode. A message with a ``SEQ`` field carries the session's number as it stands after every
   earlier message of the session has been transferred or discarded, and after every register
   write of that number made before the message's first beat reached the out stage. The number
-  plus one is committed when the message's TLAST beat is transferred with a status of zero. A
-  message sent with a fault status, or discarded by a core reset, consumes no number.
+  plus one is committed when the message's TLAST beat is transferred with a status of zero. Only
+  a message that has a ``SEQ`` field commits. A message sent with a fault status, or discarded by
+  a core reset, consumes no number.
 * Decode. The received number is compared with the expected one. A difference sets the gap
   status. The expected number then becomes the received number plus one, committed when the
   message's TLAST beat is transferred on ``host_out``. A later message of the same session
@@ -201,7 +205,9 @@ encode and the next expected inbound number on decode.
 
 A register write of a session's number becomes that session's newest value at once: later
 messages count from it, and write-backs of messages that were already past that point do not
-overwrite it.
+overwrite it. On encode, the write applies to messages whose first beat reaches the out stage
+after the write, and a message that reached it before does not commit. A register read returns
+the RAM word, not a number still in flight.
 
 Status
 ======
@@ -220,8 +226,9 @@ bit   mask   name                    set when
 15:13        (zero)
 ===== ====== ======================= ======================================================
 
-An unknown template gives a one-beat output message: the first source beat unchanged, with its
-TKEEP, TLAST set and the unknown-template status. The rest of the source message is dropped.
+An unknown template gives a one-beat output message: all 32 bytes of the first source beat
+unchanged, with its TKEEP, TLAST set and the unknown-template status. The rest of the source
+message is dropped.
 
 On encode, the MAC drops a wire message whose status is not zero. Such a message consumes no
 sequence number, and the ``ENC_FAULTS`` counter tells the host. An order-table insert that it
@@ -246,7 +253,7 @@ byte-lane crossbar              gathers (encode) or scatters (decode) fields fro
 decimal price scalers (two)     32-bit mantissa times ``10^k``, in two stages, 52-bit product
                                 with an overflow flag for the field's size
 session stamper                 reads, forwards and commits sequence numbers
-order table                     four banks of 256x128, a four-entry write buffer for inserts,
+order table                     four banks of 256x128, a two-entry write buffer for inserts,
                                 lookups with bypass from that buffer
 register port                   ``reg_clk`` handshake, synchronizers, core-side access engine,
                                 128-bit write staging, status counters
@@ -255,10 +262,19 @@ register port                   ``reg_clk`` handshake, synchronizers, core-side 
 Stall rules
 -----------
 
-An engine moves one output beat a cycle. A beat takes as many cycles as the largest of: its
-program words, its windows (one, or two when a field needs window B), and half its price
-fields rounded up. A register access that has waited 16 cycles for a RAM port steals one
-cycle. A decode template's group descriptor read that meets the next message's header read
+An engine moves one output beat a cycle. A beat's program words run one after another, each
+in passes of one cycle:
+
+* one pass for its window-A fields with up to two of their prices, and one more for every
+  further two window-A prices;
+* where a field needs window B, one pass for the window-B fields with up to two of their
+  prices, and one more for every further two.
+
+A field needs window B when its whole source lies in window B and not wholly in window A. A
+price is counted with the window that holds its four mantissa bytes. A beat that no word reaches
+takes one cycle. Passes change only timing, never which operation wins a byte.
+
+A register access that has waited 16 cycles for a RAM port steals one cycle. A decode template's group descriptor read that meets the next message's header read
 costs one cycle. Back-pressure on an output stops the engine until the sink is ready. The skid
 buffer absorbs every stall.
 
@@ -294,10 +310,16 @@ then meet at most two stalls: a second program word (one cycle), and a register 
 the program or header RAM (one cycle). The base of 7 plus 2 gives 9.
 Cycles spent queueing behind earlier messages are counted apart, as the testbench's
 ``enc_queue_cycles``: when the previous message's last wire beat is transferred at edge ``p``,
-the message cannot leave before ``p+1``, so its queueing is ``max(0, p + 1 - (n + 7))`` cycles.
-The skid buffer is not visible at the ports, so the testbench holds latency less queueing to the
-cap, for every message during whose latency the wire sink stayed ready. A first beat that found
-the skid buffer holding beats waited only for earlier messages, and that wait is its queueing.
+the message cannot leave before ``p+1``. The encoder also takes at most one source beat a cycle
+and runs each pass of an output beat in a cycle of its own, so an earlier message occupies it
+for the larger of its source beats and its passes. Message ``k``, whose first beat is
+transferred at edge ``n(k)``, enters the fetch stage at ``s(k) = max(n(k) + 1, f(k-1))``, where
+the engine is free of message ``k-1`` at ``f(k-1) = max(s(k-1) + U(k-1), q(k-1) + 1)``, ``U`` is
+the larger of a message's source beats and passes, and ``q`` is the edge of its last source
+beat. A register access that steals a cycle from an earlier message adds one. The queueing of
+message ``k`` is the larger of ``s(k) - (n(k) + 1)`` and ``p + 1 - (n(k) + 7)``. The skid buffer is
+not visible at the ports, so the testbench holds latency less queueing to the cap, for every
+message during whose latency the wire sink stayed ready and whose template keeps the rules.
 
 Decode
 ------

@@ -2,7 +2,7 @@
 package oec_pkg;
 
   // SIZES
-  parameter int WINDOW_BYTES = 40;                 // source window of each crossbar, 32 to 48
+  parameter int WINDOW_BYTES = 32;                 // source window of each crossbar, 32 to 48
   parameter int TAIL_BYTES = WINDOW_BYTES - 32;    // bytes of the previous beat kept in the window
   parameter int BEAT_BYTES = 32;
   parameter int BEAT_BITS = 256;

@@ -1,0 +1,90 @@
+// Decode byte-lane crossbar: the source window at the walk offset, scattered into 32 lanes.
+module oec_dec_crossbar
+  import oec_pkg::*;
+(
+  input  logic [8*(TAIL_BYTES+64)-1:0] buffer,  // tail, current beat, next beat
+  input  logic [3:0][5:0]  base,              // window start in the buffer, four copies
+  input  logic [31:0][5:0] lane_index,
+  input  logic [31:0]      lane_enable,
+  input  logic [1:0][5:0]  price_index,
+  input  logic [1:0]       price_enable,
+  output logic [255:0]     lanes,
+  output logic [1:0][31:0] mantissa
+);
+
+  localparam int BUFFER = TAIL_BYTES + 64;
+  localparam int WINDOW = WINDOW_BYTES;
+  localparam int SPAN = WINDOW + 63;          // widest intermediate of the window shifter
+
+  // WINDOW
+  // A six-stage byte shifter, widest stage first. Each stage splits its selects over the four
+  // copies of the offset, so no offset flop drives more than a quarter of the shifter.
+  logic [7:0] stage [7][SPAN];
+  logic [7:0] window [WINDOW];
+
+  always_comb begin
+    for (int k = 0; k < SPAN; k++) begin
+      stage[6][k] = k < BUFFER ? buffer[8*k +: 8] : 8'd0;
+    end
+
+    for (int s = 5; s >= 0; s--) begin
+      for (int k = 0; k < SPAN; k++) begin
+        logic [5:0] offset;
+        offset = base[(k * 4) / (WINDOW + (1 << s) - 1)];
+        stage[s][k] = 8'd0;
+        if (k < WINDOW + (1 << s) - 1) begin
+          stage[s][k] = offset[s] ? stage[s + 1][k + (1 << s)] : stage[s + 1][k];
+        end
+      end
+    end
+
+    for (int k = 0; k < WINDOW; k++) begin
+      window[k] = stage[0][k];
+    end
+  end
+
+  // OUTPUT LANES
+  always_comb begin
+    for (int p = 0; p < 32; p++) begin
+      logic [7:0] value;
+      value = 8'd0;
+      for (int k = 0; k < WINDOW; k++) begin
+        if (lane_index[p] == 6'(k)) begin
+          value = value | window[k];
+        end
+      end
+      lanes[8*p +: 8] = lane_enable[p] ? value : 8'd0;
+    end
+  end
+
+  // PRICE MANTISSAS
+  // Four bytes from the window at the field's byte, by a narrow shifter of its own.
+  always_comb begin
+    for (int s = 0; s < 2; s++) begin
+      logic [7:0]  narrow [7][SPAN];
+      logic [5:0]  index;
+      logic [31:0] bytes;
+
+      index = price_index[s];
+
+      for (int k = 0; k < SPAN; k++) begin
+        narrow[6][k] = k < WINDOW ? window[k] : 8'd0;
+      end
+
+      for (int t = 5; t >= 0; t--) begin
+        for (int k = 0; k < SPAN; k++) begin
+          narrow[t][k] = 8'd0;
+          if (k < 4 + (1 << t) - 1) begin
+            narrow[t][k] = index[t] ? narrow[t + 1][k + (1 << t)] : narrow[t + 1][k];
+          end
+        end
+      end
+
+      for (int b = 0; b < 4; b++) begin
+        bytes[8*b +: 8] = narrow[0][b];
+      end
+      mantissa[s] = price_enable[s] ? bytes : 32'd0;
+    end
+  end
+
+endmodule

@@ -1,0 +1,228 @@
+// Decode session stamper: expected sequence numbers, gap check, forwarding and commits.
+module oec_dec_stamper (
+  input  logic        clk,
+  input  logic        rst,
+
+  // READ AT FETCH
+  input  logic        read_issue,             // a message's number is read at this edge
+  input  logic [7:0]  read_session,
+  input  logic [63:0] read_data,              // sequence RAM output in the next cycle
+  output logic        expect_space,
+
+  // CHECK STAGE
+  input  logic        check_load,             // a partial enters the check stage at this edge
+  input  logic        check_seq,
+  input  logic        check_done,             // the last part of beat 0
+  input  logic [7:0]  check_session,
+  input  logic [31:0] check_value,
+  input  logic        check_high,
+  output logic        gap,
+  output logic        pending_full,
+
+  // COMMIT AT THE LAST HOST BEAT
+  input  logic        commit,
+
+  // REGISTER WRITES OF NUMBERS
+  input  logic        register_write,         // performed at this edge
+  input  logic [7:0]  register_session,
+  input  logic [31:0] register_value,
+  input  logic        block_write,            // a register write takes the port this cycle
+  output logic        use_write,
+
+  // SEQUENCE RAM WRITE PORT
+  output logic        write_enable,
+  output logic [6:0]  write_address,
+  output logic [63:0] write_data,
+  output logic [63:0] write_mask
+);
+
+  localparam int EXPECT = 8;
+  localparam int PENDING = 8;
+
+  // RAM WRITES SEEN BY WAITING NUMBERS
+  logic        head_write;
+  logic        snoop;
+  logic [7:0]  snoop_session;
+  logic [31:0] snoop_value;
+  logic        snoop_last;
+  logic [7:0]  snoop_last_session;
+  logic [31:0] snoop_last_value;
+
+  // EXPECTED NUMBERS, ONE PER MESSAGE FROM FETCH TO CHECK
+  logic [7:0]        expect_session [EXPECT];
+  logic [31:0]       expect_value [EXPECT];
+  logic [2:0]        expect_write;
+  logic [2:0]        expect_read;
+  logic [3:0]        expect_count;
+  logic              read_landing;
+  logic [7:0]        landing_session;
+  logic [31:0]       landing_value;
+  logic              expect_pop;
+
+  // A read and a write of one word at the same edge return the old word, so the write of the
+  // read edge is applied to the landing number as well as the write of this edge.
+  always_comb begin
+    landing_value = landing_session[0] ? read_data[63:32] : read_data[31:0];
+    if (snoop_last && snoop_last_session == landing_session) begin
+      landing_value = snoop_last_value;
+    end
+    if (snoop && snoop_session == landing_session) begin
+      landing_value = snoop_value;
+    end
+  end
+
+  assign expect_pop = check_load && check_done;
+  assign expect_space = expect_count + 4'(read_landing) < 4'(EXPECT);
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      read_landing <= 1'b0;
+      expect_write <= 3'd0;
+      expect_read <= 3'd0;
+      expect_count <= 4'd0;
+    end else begin
+      read_landing <= read_issue;
+      if (read_landing) begin
+        expect_write <= expect_write + 3'd1;
+      end
+      if (expect_pop) begin
+        expect_read <= expect_read + 3'd1;
+      end
+      expect_count <= expect_count + 4'(read_landing) - 4'(expect_pop);
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (read_issue) begin
+      landing_session <= read_session;
+    end
+
+    for (int i = 0; i < EXPECT; i++) begin
+      if (read_landing && expect_write == 3'(i)) begin
+        expect_session[i] <= landing_session;
+        expect_value[i] <= landing_value;
+      end else if (snoop && expect_session[i] == snoop_session) begin
+        expect_value[i] <= snoop_value;
+      end
+    end
+  end
+
+  // NUMBERS CHECKED AND WAITING FOR THEIR COMMIT
+  logic [7:0]         pending_session [PENDING];
+  logic [31:0]        pending_value [PENDING];
+  logic [PENDING-1:0] pending_cancelled;
+  logic [PENDING-1:0] pending_committed;
+  logic [2:0]         pending_write;
+  logic [2:0]         pending_read;
+  logic [2:0]         pending_commit;
+  logic [3:0]         pending_count;
+  logic               commit_seen;
+  logic               pending_push;
+  logic               pending_pop;
+  logic [31:0]        received_next;
+
+  assign pending_push = check_load && check_seq;
+  assign pending_full = pending_count == 4'(PENDING);
+  assign received_next = check_value + 32'd1;
+
+  // FORWARDING
+  // The newest uncancelled number of the session wins over the one read at fetch.
+  logic [31:0] expected;
+
+  always_comb begin
+    expected = expect_value[expect_read];
+    for (int k = 0; k < PENDING; k++) begin
+      logic [2:0] slot;
+      slot = pending_read + 3'(k);
+      if (4'(k) < pending_count && !pending_cancelled[slot]
+          && pending_session[slot] == check_session) begin
+        expected = pending_value[slot];
+      end
+    end
+  end
+
+  assign gap = check_seq && (check_high || check_value != expected);
+
+  // HEAD WRITE-BACK
+  logic head_ready;
+
+  assign head_ready = pending_count != 4'd0 && pending_committed[pending_read];
+  assign use_write = head_ready && !pending_cancelled[pending_read];
+  assign head_write = use_write && !block_write;
+  assign pending_pop = head_ready && (pending_cancelled[pending_read] || !block_write);
+
+  always_comb begin
+    snoop = register_write || head_write;
+    snoop_session = register_write ? register_session : pending_session[pending_read];
+    snoop_value = register_write ? register_value : pending_value[pending_read];
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      snoop_last <= 1'b0;
+    end else begin
+      snoop_last <= snoop;
+    end
+    snoop_last_session <= snoop_session;
+    snoop_last_value <= snoop_value;
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      commit_seen <= 1'b0;
+      pending_write <= 3'd0;
+      pending_read <= 3'd0;
+      pending_commit <= 3'd0;
+      pending_count <= 4'd0;
+      pending_cancelled <= '0;
+      pending_committed <= '0;
+    end else begin
+      commit_seen <= commit;
+
+      if (pending_push) begin
+        pending_write <= pending_write + 3'd1;
+      end
+      if (pending_pop) begin
+        pending_read <= pending_read + 3'd1;
+      end
+      if (commit_seen) begin
+        pending_commit <= pending_commit + 3'd1;
+      end
+      pending_count <= pending_count + 4'(pending_push) - 4'(pending_pop);
+
+      // A register write cancels every older write-back of its session, the one entering now too.
+      for (int i = 0; i < PENDING; i++) begin
+        if (pending_push && pending_write == 3'(i)) begin
+          pending_cancelled[i] <= register_write && register_session == check_session;
+          pending_committed[i] <= 1'b0;
+        end else begin
+          if (register_write && pending_session[i] == register_session) begin
+            pending_cancelled[i] <= 1'b1;
+          end
+          if (commit_seen && pending_commit == 3'(i)) begin
+            pending_committed[i] <= 1'b1;
+          end
+        end
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (pending_push) begin
+      pending_session[pending_write] <= check_session;
+      pending_value[pending_write] <= received_next;
+    end
+  end
+
+  // WRITE PORT
+  logic [7:0]  write_session;
+  logic [31:0] write_value;
+
+  assign write_enable = snoop;
+  assign write_session = snoop_session;
+  assign write_value = snoop_value;
+  assign write_address = write_session[7:1];
+  assign write_data = {write_value, write_value};
+  assign write_mask = write_session[0] ? {{32{1'b1}}, 32'd0} : {32'd0, {32{1'b1}}};
+
+endmodule

@@ -1,0 +1,913 @@
+// Encoder template sequencer: template reads, source beats and the pass plan of each output beat.
+module oec_enc_sequencer
+  import oec_pkg::*;
+#(
+  parameter int TAIL_KEEP = (TAIL_BYTES > 0) ? TAIL_BYTES : 1   // tail bytes held, at least one
+)
+(
+  input  logic                  clk,
+  input  logic                  rst,
+  input  logic                  scan_en,
+
+  // SOURCE BEATS
+  input  logic                  in_valid,
+  output logic                  in_ready,
+  input  logic [255:0]          in_data,
+  input  logic [31:0]           in_keep,
+  input  logic                  in_last,
+  input  logic [7:0]            in_user,
+
+  // TEMPLATE READS
+  output logic [1:0]            program_read,
+  output logic [1:0][7:0]       program_address,
+  input  logic [1:0][127:0]     program_data,
+  output logic                  header_read,
+  output logic [6:0]            header_address,
+  input  logic [63:0]           header_data,
+  output logic                  sequence_read,
+  output logic [6:0]            sequence_address,
+
+  // REGISTER ACCESS
+  input  logic [1:0]            program_taken,        // the register access owns the port at this edge
+  input  logic [1:0]            program_taken_read,
+  input  logic                  header_taken,
+  input  logic                  header_taken_read,
+  input  logic                  sequence_taken,       // read port
+  output logic [1:0]            program_live,
+  output logic [1:0]            program_wanted,
+  output logic                  header_live,
+  output logic                  header_wanted,
+  output logic                  sequence_live,
+  output logic                  sequence_wanted,
+
+  // STAMPER
+  output logic                  start_issue,
+  output logic [7:0]            start_session,
+  output logic                  message_begin,
+  output logic [7:0]            message_session,
+
+  // PASS
+  input  logic                  hold,
+  input  logic                  pass_block,
+  output logic                  pass_issue,
+  output logic                  pass_window_b,
+  output logic                  pass_passthrough,
+  output logic [3:0]            pass_active,
+  output logic [3:0][2:0]       pass_kind,
+  output logic [3:0][1:0]       pass_size,
+  output logic [3:0][2:0]       pass_exponent,
+  output logic [3:0]            pass_outside,
+  output logic [3:0][5:0]       pass_start,
+  output logic [3:0][4:0]       pass_lane,
+  output logic [3:0][31:0]      pass_lanes,
+  output logic [3:0]            pass_slot,
+  output logic                  pass_beat_first,
+  output logic                  pass_word_first,
+  output logic                  pass_beat_last,
+  output logic                  pass_tlast,
+  output logic                  pass_message_start,
+  output logic [31:0]           pass_keep,
+  output logic [7:0]            pass_session,
+  output logic [15:0]           pass_order_index,
+  output logic [7:0]            pass_status,
+  output logic [255:0]          source_current,
+  output logic [255:0]          source_next,
+  output logic [8*TAIL_KEEP-1:0] source_tail,
+  output logic [5:0]            source_count,         // bytes of the pass window that are present
+  output logic                  extra_pass,
+
+  // ORDER INSERT
+  output logic                  insert_valid,
+  output logic [9:0]            insert_index,
+  output logic [127:0]          insert_entry
+);
+
+  localparam logic [1:0] PHASE_A1 = 2'd0;
+  localparam logic [1:0] PHASE_A2 = 2'd1;
+  localparam logic [1:0] PHASE_B1 = 2'd2;
+  localparam logic [1:0] PHASE_B2 = 2'd3;
+
+  typedef struct packed {
+    logic [2:0]  kind;
+    logic [1:0]  size;
+    logic [2:0]  exponent;
+    logic        window_b;   // source lies in window B only
+    logic        outside;    // source lies in neither window
+    logic [5:0]  start;      // first source byte within its window
+    logic [4:0]  lane;       // dst[4:0]
+    logic [31:0] lanes;      // output lanes of this beat that the field covers
+  } operation_t;
+
+  typedef struct packed {
+    operation_t [3:0] operation;
+    logic [3:0][1:0]  phase;
+    logic [3:0]       slot;
+    logic             has_a2;
+    logic             has_b1;
+    logic             has_b2;
+  } word_plan_t;
+
+  // FIELD OPERATION DECODE
+  function automatic operation_t decode_operation(field_op_t field, logic [7:0] beat);
+    operation_t  op;
+    logic [2:0]  kind;
+    logic [7:0]  source_beat;
+    logic [5:0]  source_byte;
+    logic [5:0]  source_length;
+    logic [7:0]  target_beat;
+    logic [8:0]  length_mask;
+    logic [63:0] pattern;
+    logic        fits;
+    logic        high;
+    logic        in_a;
+    logic        in_b;
+    logic        uses_source;
+    logic [7:0]  base_beat;
+
+    kind = (field.kind > OP_ORDER) ? 3'd0 : field.kind;
+    op.kind = kind;
+    op.size = field.size;
+    op.exponent = field.exponent;
+
+    source_beat = {2'b00, field.src[10:5]};
+    source_byte = {1'b0, field.src[4:0]};
+    source_length = (kind == OP_PRICE) ? 6'd4 : (6'd1 << field.size);
+    fits = (source_byte + source_length) <= 6'd32;
+    high = source_byte >= 6'(32 - TAIL_BYTES);
+    in_a = ((source_beat == beat) && fits) || ((source_beat + 8'd1 == beat) && high);
+    in_b = ((source_beat == beat + 8'd1) && fits) || ((source_beat == beat) && high);
+    uses_source = (kind == OP_COPY) || (kind == OP_PRICE);
+    op.window_b = uses_source && !in_a && in_b;
+    op.outside = uses_source && !in_a && !in_b;
+    base_beat = op.window_b ? beat + 8'd1 : beat;
+    op.start = (source_beat == base_beat) ? source_byte + 6'(TAIL_BYTES) : source_byte - 6'(32 - TAIL_BYTES);
+
+    target_beat = {2'b00, field.dst[10:5]};
+    op.lane = field.dst[4:0];
+    length_mask = (9'd1 << (9'd1 << field.size)) - 9'd1;
+    pattern = 64'(length_mask) << field.dst[4:0];
+    if (kind == OP_NOP) begin
+      op.lanes = '0;
+    end else if (target_beat == beat) begin
+      op.lanes = pattern[31:0];
+    end else if (target_beat + 8'd1 == beat) begin
+      op.lanes = pattern[63:32];
+    end else begin
+      op.lanes = '0;
+    end
+    return op;
+  endfunction
+
+  // Splits the word into passes: prices two at a time, window B after window A.
+  function automatic word_plan_t plan_word(logic [127:0] raw, logic [7:0] beat);
+    word_plan_t plan;
+    logic [2:0] prices_a;
+    logic [2:0] prices_b;
+    logic       price;
+
+    prices_a = '0;
+    prices_b = '0;
+    plan.has_b1 = 1'b0;
+    for (int i = 0; i < OPS_PER_WORD; i++) begin
+      plan.operation[i] = decode_operation(field_op_t'(raw[32*i +: 32]), beat);
+      price = plan.operation[i].kind == OP_PRICE;
+      plan.slot[i] = 1'b0;
+      if (plan.operation[i].window_b) begin
+        plan.has_b1 = 1'b1;
+        plan.phase[i] = (price && prices_b >= 3'd2) ? PHASE_B2 : PHASE_B1;
+        if (price) begin
+          plan.slot[i] = prices_b[0];
+          prices_b = prices_b + 3'd1;
+        end
+      end else begin
+        plan.phase[i] = (price && prices_a >= 3'd2) ? PHASE_A2 : PHASE_A1;
+        if (price) begin
+          plan.slot[i] = prices_a[0];
+          prices_a = prices_a + 3'd1;
+        end
+      end
+    end
+    plan.has_a2 = prices_a >= 3'd3;
+    plan.has_b2 = prices_b >= 3'd3;
+    return plan;
+  endfunction
+
+  // Program words of a template: word 0 alone when the template is unknown.
+  function automatic logic [3:0] used_words(logic valid, logic [3:0] words, logic [15:0] template_id);
+    if (!valid || template_id >= 16'(TEMPLATES) || words == 4'd0) begin
+      return 4'd1;
+    end else if (words > 4'd8) begin
+      return 4'd8;
+    end
+    return words;
+  endfunction
+
+  function automatic logic [7:0] fixed_beats(logic [11:0] length);
+    return (length == 12'd0) ? 8'd1 : 8'((13'(length) + 13'd31) >> 5);
+  endfunction
+
+  // Words read for a template: those that reach a beat of the fixed part.
+  function automatic logic [3:0] reaching_words(logic valid, logic [3:0] words, logic [7:0] chain,
+                                                logic [11:0] length, logic [15:0] template_id);
+    logic [3:0] count;
+    logic [7:0] beats;
+    logic [7:0] word_beat;
+    count = used_words(valid, words, template_id);
+    beats = fixed_beats(length);
+    word_beat = '0;
+    for (int w = 1; w < 8; w++) begin
+      word_beat = word_beat + 8'(!chain[w-1]);
+      if (word_beat >= beats && count > 4'(w)) begin
+        count = 4'(w);
+      end
+    end
+    // Word 1 is read before the header is known, so it is counted whenever the template has it.
+    if (count < 4'd2 && used_words(valid, words, template_id) >= 4'd2) begin
+      count = 4'd2;
+    end
+    return count;
+  endfunction
+
+  // SOURCE QUEUE
+  logic         head_valid;
+  logic [255:0] head_data;
+  logic [31:0]  head_keep;
+  logic [5:0]   head_count;
+  logic         head_last;
+  logic         second_valid;
+  logic [255:0] second_data;
+  logic [31:0]  second_keep;
+  logic [5:0]   second_count;
+  logic         second_last;
+  logic         expect_first;
+  logic         push;
+  logic         pop;
+
+  // FETCH STATE
+  logic         start_pending;
+  logic         start_ahead;      // started from the skid output before the beat was taken
+  logic [15:0]  pending_template;
+  logic [7:0]   pending_session;
+  logic         fetch_active;
+  logic [15:0]  fetch_template;
+  logic [7:0]   fetch_session;
+  logic [3:0]   fetch_word;
+  logic         fetch_first_cycle;
+  logic [3:0]   fetch_words;
+  logic         fetch_tag;
+  logic [1:0]   live_program_q;
+  logic [1:0]   stale_program;
+  logic [1:0][7:0] live_program_address;
+  logic [1:0][3:0] live_program_word;
+  logic [1:0]   live_program_tag;
+  logic         live_header_q;
+  logic         stale_header;
+  logic [6:0]   live_header_address;
+  logic         live_sequence_q;
+  logic         stale_sequence;
+  logic [6:0]   live_sequence_address;
+
+  // MESSAGE STATE
+  logic         message_active;
+  logic         message_tag;
+  logic         message_unknown;
+  logic [7:0]   message_beats;
+  logic [3:0]   message_words;
+  logic [7:0]   message_chain;
+  logic [31:0]  message_keep_last;
+  logic [5:0]   message_template;
+  logic [7:0]   message_session_q;
+  logic [15:0]  message_order_index;
+  logic         message_inserted;
+  logic         message_passes_done;
+  logic         status_malformed_pending;
+  logic [7:0]   beat;
+  logic         beat_first;
+  logic [3:0]   next_word;
+  logic [7:0]   next_word_beat;
+  logic         source_done;
+  logic [8*TAIL_KEEP-1:0] tail_data;
+  logic [4:0]             tail_count;
+
+  // WORD STATE
+  logic         word_valid;
+  word_plan_t   word;
+  logic [1:0]   phase;
+
+  // FETCH CONTROL
+  header_t      header_fields;
+  logic         start_possible;
+  logic [15:0]  start_template_now;
+  logic [7:0]   start_session_now;
+  logic [3:0]   header_words;
+  logic [3:0]   words_limit;
+  logic         words_left;
+  logic         word_ram;
+  logic [1:0]   capture_program;
+  logic [1:0]   free_program;
+  logic [1:0]   reread_program;
+  logic         reread_header;
+  logic         reread_sequence;
+  logic         do_word;
+  logic         do_start;
+
+  // A first beat can start its reads while it still waits at the skid output, so a full
+  // source queue does not delay the template reads of the next message.
+  assign header_fields = header_t'(header_data);
+
+  assign start_possible = start_pending || (in_valid && expect_first && !start_ahead);
+  assign start_template_now = start_pending ? pending_template : in_data[31:16];
+  assign start_session_now = start_pending ? pending_session : in_user;
+
+  // The word count comes straight from the header RAM in the cycle after its read, so a
+  // one-word template lets the next message start one cycle after its own start.
+  assign header_words = used_words(header_fields.valid, header_fields.words, fetch_template);
+  assign words_limit = fetch_first_cycle ? header_words : fetch_words;
+  assign words_left = fetch_active && (fetch_word < words_limit);
+  assign word_ram = fetch_word[0];
+
+  always_comb begin
+    for (int r = 0; r < 2; r++) begin
+      free_program[r] = !live_program_q[r] || capture_program[r];
+      reread_program[r] = stale_program[r] && !program_taken[r];
+    end
+  end
+
+  assign reread_header = stale_header && !header_taken;
+  assign reread_sequence = stale_sequence && !sequence_taken;
+
+  assign do_word = words_left
+                && !stale_program[word_ram]
+                && free_program[word_ram]
+                && !program_taken[word_ram];
+
+  assign do_start = !words_left
+                 && start_possible
+                 && free_program[0] && !stale_program[0] && !program_taken[0]
+                 && (!live_header_q || message_begin) && !stale_header && !header_taken
+                 && (!live_sequence_q || message_begin) && !stale_sequence && !sequence_taken;
+
+  always_comb begin
+    for (int r = 0; r < 2; r++) begin
+      program_read[r] = reread_program[r] || (do_word && word_ram == r[0]) || (do_start && r == 0);
+      if (reread_program[r]) begin
+        program_address[r] = live_program_address[r];
+      end else if (do_start && r == 0) begin
+        program_address[r] = {start_template_now[5:0], 2'b00};
+      end else begin
+        program_address[r] = {fetch_template[5:0], fetch_word[2:1]};
+      end
+    end
+  end
+
+  assign header_read = do_start || reread_header;
+  assign header_address = reread_header ? live_header_address : {start_template_now[5:0], 1'b0};
+  assign sequence_read = do_start || reread_sequence;
+  assign sequence_address = reread_sequence ? live_sequence_address : start_session_now[7:1];
+
+  assign start_issue = do_start;
+  assign start_session = start_session_now;
+
+  // Busy indications for the register access
+  always_comb begin
+    for (int r = 0; r < 2; r++) begin
+      program_live[r] = live_program_q[r];
+      program_wanted[r] = stale_program[r]
+                       || (fetch_active && fetch_word[0] == r[0]
+                           && fetch_word < (fetch_first_cycle ? 4'd8 : fetch_words))
+                       || (r == 0 && start_possible);
+    end
+  end
+
+  assign header_live = live_header_q;
+  assign header_wanted = stale_header || start_possible;
+  assign sequence_live = live_sequence_q;
+  assign sequence_wanted = stale_sequence || start_possible;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      start_pending <= 1'b0;
+      start_ahead <= 1'b0;
+      fetch_active <= 1'b0;
+      fetch_first_cycle <= 1'b0;
+      fetch_tag <= 1'b0;
+      live_program_q <= '0;
+      stale_program <= '0;
+      live_header_q <= 1'b0;
+      stale_header <= 1'b0;
+      live_sequence_q <= 1'b0;
+      stale_sequence <= 1'b0;
+    end else begin
+      if (do_start) begin
+        start_pending <= 1'b0;
+      end else if (push && expect_first && !start_ahead) begin
+        start_pending <= 1'b1;
+      end
+
+      if (push && expect_first) begin
+        start_ahead <= 1'b0;
+      end else if (do_start && !start_pending) begin
+        start_ahead <= 1'b1;
+      end
+
+      if (do_start) begin
+        fetch_active <= 1'b1;
+        fetch_first_cycle <= 1'b1;
+        fetch_tag <= !fetch_tag;
+      end else begin
+        fetch_first_cycle <= 1'b0;
+      end
+
+      // Live words and their loss to register reads
+      for (int r = 0; r < 2; r++) begin
+        if (program_read[r]) begin
+          live_program_q[r] <= 1'b1;
+        end else if (capture_program[r]) begin
+          live_program_q[r] <= 1'b0;
+        end
+        if (reread_program[r]) begin
+          stale_program[r] <= 1'b0;
+        end else if (program_taken_read[r] && live_program_q[r] && !capture_program[r]) begin
+          stale_program[r] <= 1'b1;
+        end
+      end
+
+      if (header_read) begin
+        live_header_q <= 1'b1;
+      end else if (message_begin) begin
+        live_header_q <= 1'b0;
+      end
+      if (reread_header) begin
+        stale_header <= 1'b0;
+      end else if (header_taken_read && live_header_q && !message_begin) begin
+        stale_header <= 1'b1;
+      end
+
+      if (sequence_read) begin
+        live_sequence_q <= 1'b1;
+      end else if (message_begin) begin
+        live_sequence_q <= 1'b0;
+      end
+      if (reread_sequence) begin
+        stale_sequence <= 1'b0;
+      end else if (sequence_taken && live_sequence_q && !message_begin) begin
+        stale_sequence <= 1'b1;
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (push && expect_first && !do_start && !start_ahead) begin
+      pending_template <= in_data[31:16];
+      pending_session <= in_user;
+    end
+
+    if (do_start) begin
+      fetch_template <= start_template_now;
+      fetch_session <= start_session_now;
+      fetch_word <= 4'd1;
+    end else if (do_word) begin
+      fetch_word <= fetch_word + 4'd1;
+    end
+
+    if (fetch_first_cycle) begin
+      fetch_words <= reaching_words(header_fields.valid, header_fields.words, header_fields.chain,
+                                   header_fields.length, fetch_template);
+    end
+
+    for (int r = 0; r < 2; r++) begin
+      if (program_read[r] && !reread_program[r]) begin
+        live_program_address[r] <= program_address[r];
+        live_program_word[r] <= (do_start && r == 0) ? 4'd0 : fetch_word;
+        live_program_tag[r] <= (do_start && r == 0) ? !fetch_tag : fetch_tag;
+      end
+    end
+
+    if (header_read && !reread_header) begin
+      live_header_address <= header_address;
+    end
+    if (sequence_read && !reread_sequence) begin
+      live_sequence_address <= sequence_address;
+    end
+  end
+
+  // PASS CONTROL
+  logic        source_real;
+  logic        next_real;
+  logic        source_ready_a;
+  logic        source_ready_b;
+  logic        next_in_beat;
+  logic        empty_beat;
+  logic [3:0]  phases_present;
+  logic        last_phase;
+  logic [1:0]  following_phase;
+  logic        pass_ready;
+  logic        word_available;
+  logic        word_free_after;
+  logic        beat_is_last;
+  logic        word_in_next_beat;
+  logic        beat_ends;
+  logic        one_word_left;
+  logic        words_done_after;
+  logic        load_word;
+  logic        discard_word;
+  logic        passes_done_after;
+  logic        source_done_after;
+  logic        message_done_now;
+  logic        drain_pop;
+  logic        begin_allowed;
+
+  assign source_real = message_active && !source_done;
+  assign next_real = source_real && !head_last;
+  assign source_ready_a = !source_real || head_valid;
+  assign source_ready_b = source_ready_a && (!next_real || second_valid);
+  // Comparisons of registered counts only, so that they run beside the pass decision
+  assign next_in_beat = (next_word < message_words) && (next_word_beat == beat);
+  assign word_in_next_beat = (next_word < message_words) && (next_word_beat == beat + 8'd1);
+  assign beat_is_last = beat + 8'd1 == message_beats;
+  assign one_word_left = next_word + 4'd1 == message_words;
+  assign empty_beat = !word_valid && !next_in_beat;
+
+  assign phases_present = {word.has_b2, word.has_b1, word.has_a2, 1'b1};
+
+  always_comb begin
+    following_phase = phase;
+    last_phase = 1'b1;
+    for (int p = 3; p >= 0; p--) begin
+      if (p > phase && phases_present[p]) begin
+        following_phase = 2'(p);
+        last_phase = 1'b0;
+      end
+    end
+  end
+
+  always_comb begin
+    pass_ready = 1'b0;
+    if (message_active && !message_passes_done) begin
+      if (message_unknown) begin
+        pass_ready = head_valid;
+      end else if (word_valid) begin
+        pass_ready = phase[1] ? source_ready_b : source_ready_a;
+      end else begin
+        pass_ready = empty_beat && source_ready_a;
+      end
+    end
+  end
+
+  assign pass_issue = pass_ready && !hold && !pass_block;
+  assign pass_window_b = word_valid && phase[1];
+  assign pass_passthrough = message_unknown;
+  assign pass_beat_first = beat_first;
+  assign pass_word_first = !word_valid || phase == PHASE_A1;
+  assign pass_beat_last = message_unknown || empty_beat || (last_phase && !next_in_beat);
+  assign pass_tlast = pass_beat_last && (message_unknown || beat_is_last);
+  assign pass_message_start = beat_first && beat == 8'd0;
+  assign extra_pass = pass_issue && !beat_first;
+
+  always_comb begin
+    if (!pass_tlast) begin
+      pass_keep = '1;
+    end else if (message_unknown) begin
+      pass_keep = head_keep;
+    end else begin
+      pass_keep = message_keep_last;
+    end
+  end
+
+  assign pass_session = message_session_q;
+  assign pass_order_index = message_order_index;
+
+  always_comb begin
+    pass_status = '0;
+    pass_status[ST_TEMPLATE] = message_unknown;
+    pass_status[ST_MALFORMED] = status_malformed_pending;
+  end
+
+  always_comb begin
+    for (int i = 0; i < OPS_PER_WORD; i++) begin
+      pass_active[i] = word_valid && word.phase[i] == phase && word.operation[i].kind != OP_NOP;
+      pass_kind[i] = word.operation[i].kind;
+      pass_size[i] = word.operation[i].size;
+      pass_exponent[i] = word.operation[i].exponent;
+      pass_outside[i] = word.operation[i].outside;
+      pass_start[i] = word.operation[i].start;
+      pass_lane[i] = word.operation[i].lane;
+      pass_lanes[i] = word.operation[i].lanes;
+      pass_slot[i] = word.slot[i];
+    end
+  end
+
+  // Source window views
+  assign source_current = head_data;
+
+  assign source_next = second_data;
+
+  assign source_tail = tail_data;
+
+  // Present bytes form a prefix of each window, so a count describes them.
+  logic [5:0] current_count;
+  logic [5:0] next_count;
+  logic [5:0] current_tail_count;
+  logic [5:0] count_a;
+  logic [5:0] count_b;
+
+  assign current_count = source_real ? head_count : '0;
+  assign next_count = next_real ? second_count : '0;
+  assign count_a = (tail_count == 5'(TAIL_BYTES)) ? 6'(TAIL_BYTES) + current_count : 6'(tail_count);
+  assign current_tail_count = (current_count > 6'(32 - TAIL_BYTES)) ? current_count - 6'(32 - TAIL_BYTES) : 6'd0;
+  assign count_b = (current_count == 6'd32) ? 6'(TAIL_BYTES) + next_count : current_tail_count;
+  assign source_count = pass_window_b ? count_b : count_a;
+
+  // Word loads and discards
+  assign word_available = live_program_q[next_word[0]]
+                       && !stale_program[next_word[0]]
+                       && live_program_word[next_word[0]] == next_word
+                       && live_program_tag[next_word[0]] == message_tag;
+  assign word_free_after = !word_valid || (pass_issue && last_phase);
+  assign beat_ends = pass_issue && pass_beat_last;
+  assign passes_done_after = message_passes_done || (pass_issue && pass_tlast);
+
+  assign load_word = message_active && !message_unknown && !passes_done_after && word_free_after
+                  && (beat_ends ? word_in_next_beat : next_in_beat) && word_available;
+  assign discard_word = message_active && passes_done_after
+                     && (next_word < message_words) && word_available;
+
+  always_comb begin
+    capture_program = '0;
+    if (load_word || discard_word) begin
+      capture_program[next_word[0]] = 1'b1;
+    end
+    if (message_begin) begin
+      capture_program[0] = 1'b1;
+    end
+  end
+
+  // Source pops: each finished beat, and the unread rest of the message afterwards
+  assign drain_pop = message_active && message_passes_done && source_real && head_valid;
+  assign pop = (pass_issue && pass_beat_last && source_real) || drain_pop;
+  assign source_done_after = source_done || (pop && head_last);
+  assign words_done_after = (next_word == message_words) || ((load_word || discard_word) && one_word_left);
+
+  assign message_done_now = message_active && passes_done_after && source_done_after && words_done_after;
+
+  assign begin_allowed = !message_active || message_done_now;
+  assign message_begin = begin_allowed && live_header_q && !stale_header
+                      && live_sequence_q && !stale_sequence
+                      && live_program_q[0] && !stale_program[0];
+  assign message_session = fetch_session;
+
+  // Message start fields
+  logic [183:32] first_data;       // host bytes 4 to 22 of the first beat
+  logic [7:0]   begin_beats;
+  logic [3:0]   begin_words;
+  logic         begin_unknown;
+  logic [15:0]  begin_order_index;
+  logic [4:0]   begin_tail_bytes;
+
+  assign begin_unknown = !header_fields.valid || fetch_template >= 16'(TEMPLATES);
+  assign begin_words = reaching_words(header_fields.valid, header_fields.words, header_fields.chain,
+                                      header_fields.length, fetch_template);
+  assign begin_beats = fixed_beats(header_fields.length);
+  assign begin_tail_bytes = header_fields.length[4:0];
+
+  // At the start edge the first beat may still wait at the skid output, or the previous
+  // message may still be leaving the head of the queue.
+  always_comb begin
+    if (start_ahead) begin
+      first_data = in_data[183:32];
+    end else if (source_real) begin
+      first_data = second_data[183:32];
+    end else begin
+      first_data = head_data[183:32];
+    end
+  end
+  assign begin_order_index = first_data[47:32];
+
+  // Order insert
+  logic [127:0] insert_word;
+  logic         insert_candidate;
+  logic         insert_has_order;
+  logic [15:0]  insert_order_index;
+  logic [119:0] insert_source;      // host bytes 8 to 22
+
+  assign insert_candidate = message_begin ? !begin_unknown : (load_word && next_word_beat == 8'd0);
+  assign insert_word = message_begin ? program_data[0] : program_data[next_word[0]];
+  assign insert_order_index = message_begin ? begin_order_index : message_order_index;
+  assign insert_source = message_begin ? first_data[183:64] : (head_valid ? head_data[183:64] : in_data[183:64]);
+
+  always_comb begin
+    insert_has_order = 1'b0;
+    for (int i = 0; i < OPS_PER_WORD; i++) begin
+      if (insert_word[32*i +: 3] == OP_ORDER) begin
+        insert_has_order = 1'b1;
+      end
+    end
+  end
+
+  logic insert_fire;
+  logic insert_bad_index;
+
+  assign insert_fire = insert_candidate && insert_has_order
+                    && !(message_inserted && !message_begin)
+                    && insert_order_index < 16'(ORDERS);
+  assign insert_bad_index = insert_candidate && insert_has_order && insert_order_index >= 16'(ORDERS);
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      insert_valid <= 1'b0;
+    end else begin
+      insert_valid <= insert_fire;
+    end
+  end
+
+  logic insert_clock;
+
+  oec_clock_gate u_insert_gate (
+    .clk         (clk),
+    .enable      (insert_fire),
+    .test_enable (scan_en),
+    .gated_clk   (insert_clock)
+  );
+
+  always_ff @(posedge insert_clock) begin
+    insert_index <= insert_order_index[9:0];
+    insert_entry <= {1'b1, 1'b0, (message_begin ? fetch_template[5:0] : message_template), insert_source};
+  end
+
+  // MESSAGE AND BEAT STATE
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      message_active <= 1'b0;
+      message_passes_done <= 1'b0;
+      word_valid <= 1'b0;
+      status_malformed_pending <= 1'b0;
+    end else begin
+      if (message_begin) begin
+        message_active <= 1'b1;
+        message_passes_done <= 1'b0;
+      end else if (message_done_now) begin
+        message_active <= 1'b0;
+      end else if (pass_issue && pass_tlast) begin
+        message_passes_done <= 1'b1;
+      end
+
+      if (message_begin) begin
+        word_valid <= !begin_unknown;
+      end else if (load_word) begin
+        word_valid <= 1'b1;
+      end else if (pass_issue && last_phase) begin
+        word_valid <= 1'b0;
+      end
+
+      if (message_begin) begin
+        status_malformed_pending <= insert_bad_index;
+      end else if (insert_bad_index) begin
+        status_malformed_pending <= 1'b1;
+      end else if (pass_issue) begin
+        status_malformed_pending <= 1'b0;
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (message_begin) begin
+      message_tag <= fetch_tag;
+      message_unknown <= begin_unknown;
+      message_beats <= begin_unknown ? 8'd1 : begin_beats;
+      message_words <= begin_words;
+      message_chain <= header_fields.chain;
+      message_keep_last <= (begin_tail_bytes == 5'd0) ? '1 : ((32'd1 << begin_tail_bytes) - 32'd1);
+      message_template <= fetch_template[5:0];
+      message_session_q <= fetch_session;
+      message_order_index <= begin_order_index;
+      message_inserted <= insert_fire;
+      beat <= 8'd0;
+      beat_first <= 1'b1;
+      next_word <= 4'd1;
+      next_word_beat <= header_fields.chain[0] ? 8'd0 : 8'd1;
+      source_done <= 1'b0;
+      tail_data <= '0;
+      tail_count <= 5'(TAIL_BYTES);
+      phase <= PHASE_A1;
+    end else begin
+      if (insert_fire) begin
+        message_inserted <= 1'b1;
+      end
+
+      if (pass_issue) begin
+        beat_first <= pass_beat_last;
+        if (pass_beat_last) begin
+          beat <= beat + 8'd1;
+          tail_data <= source_real ? head_data[255 -: 8*TAIL_KEEP] : '0;
+          tail_count <= 5'(current_tail_count);
+        end
+        if (!last_phase) begin
+          phase <= following_phase;
+        end
+      end
+
+      if (load_word) begin
+        phase <= PHASE_A1;
+      end
+
+      if (load_word || discard_word) begin
+        next_word <= next_word + 4'd1;
+        next_word_beat <= next_word_beat + 8'(!message_chain[next_word[2:0]]);
+      end
+
+      if (pop && head_last) begin
+        source_done <= 1'b1;
+      end
+    end
+  end
+
+  logic word_clock;
+  logic word_load_enable;
+
+  assign word_load_enable = message_begin || load_word;
+
+  oec_clock_gate u_word_gate (
+    .clk         (clk),
+    .enable      (word_load_enable),
+    .test_enable (scan_en),
+    .gated_clk   (word_clock)
+  );
+
+  always_ff @(posedge word_clock) begin
+    word <= message_begin ? plan_word(program_data[0], 8'd0) : plan_word(program_data[next_word[0]], next_word_beat);
+  end
+
+  // SOURCE QUEUE REGISTERS
+  logic head_load;
+  logic second_load;
+  logic head_from_second;
+  logic head_clock;
+  logic second_clock;
+
+  // The queue takes a beat in the cycle it pops one, so a message of one-beat passes streams
+  // at one beat a cycle with two entries. The pop comes from registered decode state.
+  logic [5:0] in_count;
+
+  always_comb begin
+    in_count = '0;
+    for (int b = 0; b < 32; b++) begin
+      in_count = in_count + 6'(in_keep[b]);
+    end
+  end
+
+  assign in_ready = !rst && (!(head_valid && second_valid) || pop) && !(expect_first && start_pending);
+  assign push = in_valid && in_ready;
+  assign head_from_second = pop && second_valid;
+  assign head_load = head_from_second || (push && (!head_valid || (pop && !second_valid)));
+  assign second_load = push && head_valid && !(pop && !second_valid);
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      head_valid <= 1'b0;
+      second_valid <= 1'b0;
+      expect_first <= 1'b1;
+    end else begin
+      head_valid <= head_load || (head_valid && !pop);
+      second_valid <= second_load || (second_valid && !pop);
+      if (push) begin
+        expect_first <= in_last;
+      end
+    end
+  end
+
+  oec_clock_gate u_head_gate (
+    .clk         (clk),
+    .enable      (head_load),
+    .test_enable (scan_en),
+    .gated_clk   (head_clock)
+  );
+
+  oec_clock_gate u_second_gate (
+    .clk         (clk),
+    .enable      (second_load),
+    .test_enable (scan_en),
+    .gated_clk   (second_clock)
+  );
+
+  always_ff @(posedge head_clock) begin
+    if (head_from_second) begin
+      head_data <= second_data;
+      head_keep <= second_keep;
+      head_count <= second_count;
+      head_last <= second_last;
+    end else begin
+      head_data <= in_data;
+      head_keep <= in_keep;
+      head_count <= in_count;
+      head_last <= in_last;
+    end
+  end
+
+  always_ff @(posedge second_clock) begin
+    second_data <= in_data;
+    second_keep <= in_keep;
+    second_count <= in_count;
+    second_last <= in_last;
+  end
+
+endmodule
