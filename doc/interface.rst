@@ -116,9 +116,12 @@ register write of a sequence number in use     it becomes the session's newest v
                                                acknowledge count from it
 two sessions that share a sequence RAM word    independent: the write mask picks the half
 back-to-back messages of one session           each counts from the one before (forwarded until committed)
-insert and lookup in one order-table bank      one access per bank per cycle; the insert waits in the write buffer
-                                               and takes its bank by its third cycle at the latest, and a lookup
-                                               of that bank then stalls one cycle
+insert and lookup in one order-table bank      one access per bank per cycle; an insert waits in the four-entry
+                                               write buffer until its bank has no lookup (older inserts first,
+                                               inserts to different banks in one cycle), and takes the bank in its
+                                               fourth cycle at the latest, when a lookup of that bank stalls one
+                                               cycle; inserts are written by the cycle before their wire message
+                                               can leave
 insert then lookup of one index                a lookup sees every insert whose wire message's first beat was
                                                transferred before the response's first wire beat; an insert is
                                                made before its own wire message can leave, so a response to a

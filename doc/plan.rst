@@ -125,12 +125,16 @@ status bit is named.
 * A group entry word holds at most four operations, with sources inside the entry
   (``src + size <= block length``) and destinations inside its host beat.
 * A decode template with a group has a fixed part that is a whole number of beats.
+* A ``PRICE``, ``SEQ`` or ``ORDER`` field lies within one output beat, and its source within one
+  window. With the 32-byte window (no tail) a source field never crosses a 32-byte source beat
+  boundary, so a copy that would is split into two fields.
 
 Source window
 -------------
 
-The byte-lane crossbar of each engine reads a window of ``WINDOW_BYTES`` source bytes
-(planned 40, so the tail ``T`` is 8). For output beat ``j`` of the fixed part:
+The byte-lane crossbar of each engine reads a window of ``WINDOW_BYTES`` source bytes. It was
+planned at 40 and set to 32 after the trial synthesis, so the tail ``T = WINDOW_BYTES - 32`` is
+0. For output beat ``j`` of the fixed part:
 
 * window A covers source bytes ``32*j - T`` to ``32*j + 31``;
 * window B covers source bytes ``32*j + 32 - T`` to ``32*j + 63``.
@@ -253,7 +257,7 @@ byte-lane crossbar              gathers (encode) or scatters (decode) fields fro
 decimal price scalers (two)     32-bit mantissa times ``10^k``, in two stages, 52-bit product
                                 with an overflow flag for the field's size
 session stamper                 reads, forwards and commits sequence numbers
-order table                     four banks of 256x128, a two-entry write buffer for inserts,
+order table                     four banks of 256x128, a four-entry write buffer for inserts,
                                 lookups with bypass from that buffer
 register port                   ``reg_clk`` handshake, synchronizers, core-side access engine,
                                 128-bit write staging, status counters
