@@ -116,19 +116,20 @@ register write of a sequence number in use     it becomes the session's newest v
                                                acknowledge count from it
 two sessions that share a sequence RAM word    independent: the write mask picks the half
 back-to-back messages of one session           each counts from the one before (forwarded until committed)
-insert and lookup in one order-table bank      one access per bank per cycle; an insert waits in the four-entry
-                                               write buffer until its bank has no lookup (older inserts first,
-                                               inserts to different banks in one cycle), and takes the bank in its
-                                               fourth cycle at the latest, when a lookup of that bank stalls one
-                                               cycle; inserts are written by the cycle before their wire message
-                                               can leave
+insert and lookup in one order-table bank      one access per bank per cycle; an insert waits in the write buffer
+                                               (three entries) until its bank has neither a lookup nor a register
+                                               access that has waited 16 cycles (older inserts first, inserts to
+                                               different banks in one cycle), and takes the bank in its fourth
+                                               cycle at the latest, when a lookup of that bank stalls one cycle;
+                                               inserts are written by the cycle before their wire message can
+                                               leave
 insert then lookup of one index                a lookup sees every insert whose wire message's first beat was
                                                transferred before the response's first wire beat; an insert is
                                                made before its own wire message can leave, so a response to a
                                                sent order always finds it
 register write of an order-table entry and an  the order is free; the host must not write an entry that an order in
 insert of the same index                       flight is inserting
-register read of an entry just inserted        returns the RAM word; an insert reaches the RAM at most three cycles
+register read of an entry just inserted        returns the RAM word; an insert reaches the RAM at most four cycles
                                                after its message's first beat reaches the decode stage
 clear command during traffic                   not allowed: the clear takes every bank for 256 cycles, lookups
                                                stall, inserts made during it may be lost, and neither the

@@ -257,8 +257,8 @@ byte-lane crossbar              gathers (encode) or scatters (decode) fields fro
 decimal price scalers (two)     32-bit mantissa times ``10^k``, in two stages, 52-bit product
                                 with an overflow flag for the field's size
 session stamper                 reads, forwards and commits sequence numbers
-order table                     four banks of 256x128, a four-entry write buffer for inserts,
-                                lookups with bypass from that buffer
+order table                     four banks of 256x128, a write buffer that holds three inserts
+                                beside the incoming one, lookups with bypass from that buffer
 register port                   ``reg_clk`` handshake, synchronizers, core-side access engine,
                                 128-bit write staging, status counters
 =============================== ==============================================================

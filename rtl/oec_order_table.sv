@@ -1,4 +1,4 @@
-// Order table: four RAM banks behind a two-entry insert buffer, with lookup bypass and register access.
+// Order table: four RAM banks behind a three-slot insert buffer, with lookup bypass and register access.
 module oec_order_table
   import oec_pkg::*;
 (
@@ -28,102 +28,156 @@ module oec_order_table
 );
 
   localparam int BANKS = 4;
+  localparam int SLOTS = 3;
+  localparam int CANDIDATES = SLOTS + 1;    // the incoming insert and the slots
+  localparam int FORCED = SLOTS;            // candidate in its fourth cycle
   localparam int STEAL_WAIT = 16;           // cycles a register access yields to the traffic
 
-  // INSERT BUFFER
-  // An insert tries its bank in its own cycle and is forced in its third, so the buffer never
-  // holds more than two and never fills.
-  logic [1:0]   slot_valid;
-  logic [1:0]   slot_aged;                 // second cycle in the buffer, the insert must go
-  logic [9:0]   slot_index [2];
-  logic [127:0] slot_entry [2];            // order_entry_t layout
-  logic         head;
-  logic         tail;
-  logic [1:0]   slot_clk;
+  // INSERT CANDIDATES
+  // Candidate 0 is the incoming insert, and candidate c is in its cycle c+1 and held in slot c-1.
+  // The oldest insert of a bank is therefore its highest-numbered candidate. Candidate 3 is forced
+  // onto its bank, so three slots never overflow.
+  logic [SLOTS-1:0]      slot_valid;
+  logic [9:0]            slot_index [SLOTS];
+  logic [127:0]          slot_entry [SLOTS];    // order_entry_t layout
+  logic [SLOTS-1:0]      slot_load;
+  logic [SLOTS-1:0]      slot_clk;
 
-  // insert candidate
-  logic         buffer_empty;
-  logic         candidate_valid;
-  logic         candidate_aged;
-  logic [9:0]   candidate_index;
-  logic [127:0] candidate_entry;
-  logic [1:0]   candidate_bank;
+  logic [CANDIDATES-1:0] candidate_valid;
+  logic [9:0]            candidate_index [CANDIDATES];
+  logic [127:0]          candidate_entry [CANDIDATES];
+  logic [1:0]            candidate_bank [CANDIDATES];
+  logic [CANDIDATES-1:0] candidate_first;       // no older candidate of its bank
+  logic [CANDIDATES-1:0] candidate_go;
 
-  assign buffer_empty = !slot_valid[head];
-  assign candidate_valid = insert_valid || !buffer_empty;
-  assign candidate_aged = !buffer_empty && slot_aged[head];
-  assign candidate_index = buffer_empty ? insert_index : slot_index[head];
-  assign candidate_entry = buffer_empty ? insert_entry : slot_entry[head];
-  assign candidate_bank = candidate_index[1:0];
+  always_comb begin
+    candidate_valid[0] = insert_valid;
+    candidate_index[0] = insert_index;
+    candidate_entry[0] = insert_entry;
+
+    for (int c = 1; c < CANDIDATES; c++) begin
+      candidate_valid[c] = slot_valid[c-1];
+      candidate_index[c] = slot_index[c-1];
+      candidate_entry[c] = slot_entry[c-1];
+    end
+
+    for (int c = 0; c < CANDIDATES; c++) begin
+      candidate_bank[c] = candidate_index[c][1:0];
+    end
+  end
+
+  always_comb begin
+    for (int c = 0; c < CANDIDATES; c++) begin
+      candidate_first[c] = candidate_valid[c];
+      for (int older = c + 1; older < CANDIDATES; older++) begin
+        if (candidate_valid[older] && candidate_bank[older] == candidate_bank[c]) begin
+          candidate_first[c] = 1'b0;
+        end
+      end
+    end
+  end
 
   // REGISTER ACCESS
-  logic       reg_pending;
-  logic [4:0] reg_wait;
-  logic [7:0] clear_row;
-  logic [3:0] reg_banks;
-  logic [7:0] reg_row;
-  logic       reg_read;
+  logic             reg_pending;
+  logic [4:0]       reg_wait;
+  logic [7:0]       clear_row;
+  logic [BANKS-1:0] reg_banks;
+  logic [7:0]       reg_row;
+  logic             reg_read;
+  logic [127:0]     reg_data;
 
   assign reg_pending = reg_request && !reg_done && !rst;
   assign reg_banks = reg_clear ? 4'b1111 : 4'b0001 << reg_index[1:0];
   assign reg_row = reg_clear ? clear_row : reg_index[9:2];
   assign reg_read = !reg_write && !reg_clear;
+  assign reg_data = reg_clear ? '0 : reg_write_data;
 
-  // ARBITRATION
-  // One access per bank per cycle, in this order: an aged insert, a register access that has waited
-  // its 16 cycles, a lookup, a younger insert, then a register access. Inserts and register writes
-  // share one write data bus to all banks, so they never go in the same cycle.
-  logic       forced_insert;
-  logic       reg_steal;
-  logic       reg_go;
-  logic       insert_go;
-  logic       lookup_go;
-  logic [1:0] lookup_bank;
-  logic       reg_meets_candidate;         // same bank, or both need the write bus
+  // BANK DEMAND
+  logic [BANKS-1:0] insert_pending;
+  logic [BANKS-1:0] insert_forced;
+  logic [BANKS-1:0] lookup_wants;
+  logic [1:0]       lookup_bank;
 
   assign lookup_bank = lookup_index[1:0];
-  assign reg_meets_candidate = reg_banks[candidate_bank] || !reg_read;
-  assign forced_insert = candidate_aged;
-  assign reg_steal = reg_pending && reg_wait == 5'(STEAL_WAIT) && !(forced_insert && reg_meets_candidate);
-  assign reg_go = reg_steal || (reg_pending && !lookup_valid && !(candidate_valid && reg_meets_candidate));
-  assign insert_go = forced_insert
-                  || (candidate_valid && !(reg_steal && reg_meets_candidate)
-                      && !(lookup_valid && lookup_bank == candidate_bank));
 
-  // A stolen cycle stops every lookup, because the read data path is shared with the register side.
-  assign lookup_ready = !reg_steal && !(forced_insert && lookup_bank == candidate_bank);
-  assign lookup_go = lookup_valid && lookup_ready;
+  always_comb begin
+    for (int b = 0; b < BANKS; b++) begin
+      insert_pending[b] = 1'b0;
+      for (int c = 0; c < CANDIDATES; c++) begin
+        if (candidate_valid[c] && candidate_bank[c] == 2'(b)) begin
+          insert_pending[b] = 1'b1;
+        end
+      end
 
-  // BANKS
+      insert_forced[b] = candidate_valid[FORCED] && candidate_bank[FORCED] == 2'(b);
+      lookup_wants[b] = lookup_valid && lookup_bank == 2'(b);
+    end
+  end
+
+  // ARBITRATION
+  // Each bank takes one access a cycle, in this order: the forced insert, a register access that
+  // has waited its 16 cycles, a lookup, the oldest other insert of the bank, then a register access.
+  logic             reg_steal;
+  logic             reg_free;
+  logic             reg_go;
+  logic [BANKS-1:0] steal_banks;
   logic [BANKS-1:0] lookup_here;
   logic [BANKS-1:0] insert_here;
   logic [BANKS-1:0] reg_here;
+
+  assign reg_steal = reg_pending && reg_wait == 5'(STEAL_WAIT) && !(|(reg_banks & insert_forced));
+  assign steal_banks = reg_steal ? reg_banks : '0;
+  assign reg_free = reg_pending && !(|(reg_banks & (insert_pending | lookup_wants)));
+  assign reg_go = reg_steal || reg_free;
+
+  assign lookup_ready = !insert_forced[lookup_bank] && !steal_banks[lookup_bank];
+
+  always_comb begin
+    for (int b = 0; b < BANKS; b++) begin
+      lookup_here[b] = lookup_wants[b] && !insert_forced[b] && !steal_banks[b];
+      insert_here[b] = insert_forced[b] || (insert_pending[b] && !steal_banks[b] && !lookup_wants[b]);
+      reg_here[b] = reg_go && reg_banks[b];
+    end
+
+    for (int c = 0; c < CANDIDATES; c++) begin
+      candidate_go[c] = candidate_first[c] && insert_here[candidate_bank[c]];
+    end
+  end
+
+  // BANK WRITE SELECTS
+  // Each bank picks its write word from the register side or its oldest insert. The select uses
+  // the buffer and register state only, to keep the lookup off the 128-bit multiplexers.
+  logic [BANKS-1:0] write_from_reg;
+  logic [127:0]     write_data [BANKS];
+  logic [7:0]       write_row [BANKS];
+
+  always_comb begin
+    for (int b = 0; b < BANKS; b++) begin
+      write_from_reg[b] = !insert_pending[b] || steal_banks[b];
+      write_data[b] = write_from_reg[b] ? reg_data : '0;
+      write_row[b] = write_from_reg[b] ? reg_row : '0;
+
+      // oldest insert, one-hot
+      for (int c = 0; c < CANDIDATES; c++) begin
+        if (!write_from_reg[b] && candidate_first[c] && candidate_bank[c] == 2'(b)) begin
+          write_data[b] = write_data[b] | candidate_entry[c];
+          write_row[b] = write_row[b] | candidate_index[c][9:2];
+        end
+      end
+    end
+  end
+
+  // BANKS
   logic [BANKS-1:0] bank_enable;
   logic [BANKS-1:0] bank_write;
   logic [7:0]       bank_row [BANKS];
   logic [127:0]     bank_read_data [BANKS];
-  logic             write_from_reg;
-  logic [127:0]     write_bus;
-
-  // The bus select leaves out the lookup, to keep lookup_valid off the 128-bit mux.
-  assign write_from_reg = reg_pending && !reg_read && !forced_insert && (reg_wait == 5'(STEAL_WAIT) || !candidate_valid);
-  assign write_bus = write_from_reg ? (reg_clear ? '0 : reg_write_data) : candidate_entry;
 
   always_comb begin
     for (int b = 0; b < BANKS; b++) begin
-      lookup_here[b] = lookup_go && lookup_bank == 2'(b);
-      insert_here[b] = insert_go && candidate_bank == 2'(b);
-      reg_here[b] = reg_go && reg_banks[b];
       bank_enable[b] = lookup_here[b] || insert_here[b] || reg_here[b];
       bank_write[b] = insert_here[b] || (reg_here[b] && !reg_read);
-
-      if (lookup_here[b]) begin
-        bank_row[b] = lookup_index[9:2];
-      end else if (insert_here[b]) begin
-        bank_row[b] = candidate_index[9:2];
-      end else begin
-        bank_row[b] = reg_row;
-      end
+      bank_row[b] = lookup_here[b] ? lookup_index[9:2] : write_row[b];
     end
   end
 
@@ -132,7 +186,7 @@ module oec_order_table
     .enable     (bank_enable[0]),
     .write      (bank_write[0]),
     .address    (bank_row[0]),
-    .write_data (write_bus),
+    .write_data (write_data[0]),
     .read_data  (bank_read_data[0])
   );
 
@@ -141,7 +195,7 @@ module oec_order_table
     .enable     (bank_enable[1]),
     .write      (bank_write[1]),
     .address    (bank_row[1]),
-    .write_data (write_bus),
+    .write_data (write_data[1]),
     .read_data  (bank_read_data[1])
   );
 
@@ -150,7 +204,7 @@ module oec_order_table
     .enable     (bank_enable[2]),
     .write      (bank_write[2]),
     .address    (bank_row[2]),
-    .write_data (write_bus),
+    .write_data (write_data[2]),
     .read_data  (bank_read_data[2])
   );
 
@@ -159,58 +213,41 @@ module oec_order_table
     .enable     (bank_enable[3]),
     .write      (bank_write[3]),
     .address    (bank_row[3]),
-    .write_data (write_bus),
+    .write_data (write_data[3]),
     .read_data  (bank_read_data[3])
   );
 
-  // BUFFER CONTROL
-  logic store;
-  logic drain;
-
-  assign store = insert_valid && !(buffer_empty && insert_go);
-  assign drain = insert_go && !buffer_empty;
-
-  always_ff @(posedge clk) begin
-    if (rst) begin
-      slot_valid <= 2'b00;
-      head <= 1'b0;
-      tail <= 1'b0;
-    end else begin
-      if (drain) begin
-        slot_valid[head] <= 1'b0;
-        head <= !head;
-      end
-
-      // With both slots held the head drains at this edge, so the new insert can take its slot.
-      if (store) begin
-        slot_valid[tail] <= 1'b1;
-        tail <= !tail;
-      end
+  // INSERT BUFFER
+  // An insert that did not take its bank moves one slot older at every edge.
+  always_comb begin
+    for (int s = 0; s < SLOTS; s++) begin
+      slot_load[s] = candidate_valid[s] && !candidate_go[s];
     end
   end
 
-  // slot ages
   always_ff @(posedge clk) begin
-    for (int s = 0; s < 2; s++) begin
-      slot_aged[s] <= !(store && tail == 1'(s));
+    if (rst) begin
+      slot_valid <= '0;
+    end else begin
+      slot_valid <= slot_load;
     end
   end
 
   // slot registers
-  for (genvar s = 0; s < 2; s++) begin : g_slot
+  for (genvar s = 0; s < SLOTS; s++) begin : g_slot
     logic [9:0]   index;
     logic [127:0] entry;
 
     oec_clock_gate u_gate (
       .clk         (clk),
-      .enable      (store && tail == 1'(s)),
+      .enable      (slot_load[s]),
       .test_enable (scan_en),
       .gated_clk   (slot_clk[s])
     );
 
     always_ff @(posedge slot_clk[s]) begin
-      index <= insert_index;
-      entry <= insert_entry;
+      index <= candidate_index[s];
+      entry <= candidate_entry[s];
     end
 
     assign slot_index[s] = index;
@@ -218,25 +255,33 @@ module oec_order_table
   end
 
   // LOOKUP BYPASS
-  // A buffered insert of the index wins over the RAM word. Two buffered copies of one index never
-  // meet a lookup, because the older one is aged and holds their bank.
-  logic         hit;
-  logic         hit_slot;
-  logic         hit_held;
-  logic [127:0] hit_entry;
-  logic [1:0]   read_bank;
-  logic         hit_clk;
+  // A buffered insert of the index wins over the RAM word, and the youngest of two buffered
+  // copies wins over the older.
+  logic [SLOTS-1:0] slot_match;
+  logic             hit;
+  logic [127:0]     hit_source;
+  logic             hit_held;
+  logic [127:0]     hit_entry;
+  logic             hit_clk;
+  logic [1:0]       read_bank;
+  logic             lookup_go;
 
-  logic [1:0] slot_match;
+  assign lookup_go = lookup_valid && lookup_ready;
 
   always_comb begin
-    for (int s = 0; s < 2; s++) begin
+    for (int s = 0; s < SLOTS; s++) begin
       slot_match[s] = slot_valid[s] && slot_index[s] == lookup_index;
+    end
+
+    hit_source = slot_entry[SLOTS-1];
+    for (int s = SLOTS - 2; s >= 0; s--) begin
+      if (slot_match[s]) begin
+        hit_source = slot_entry[s];
+      end
     end
   end
 
   assign hit = |slot_match;
-  assign hit_slot = slot_match[1];
 
   // held hit entry
   oec_clock_gate u_hit_gate (
@@ -247,7 +292,7 @@ module oec_order_table
   );
 
   always_ff @(posedge hit_clk) begin
-    hit_entry <= slot_entry[hit_slot];
+    hit_entry <= hit_source;
   end
 
   always_ff @(posedge clk) begin
@@ -259,13 +304,13 @@ module oec_order_table
 
     if (lookup_go) begin
       read_bank <= lookup_bank;
-    end else if (reg_go && reg_read) begin
-      read_bank <= reg_index[1:0];
     end
   end
 
   // read data
-  assign reg_read_data = bank_read_data[read_bank];
+  // The register side reads its own bank straight, because reg_index holds through reg_done and
+  // the bank keeps its read word until its next read.
+  assign reg_read_data = bank_read_data[reg_index[1:0]];
   assign lookup_entry = hit_held ? hit_entry : bank_read_data[read_bank];
 
   // REGISTER SIDE
