@@ -314,13 +314,14 @@ then meet at most two stalls: a second program word (one cycle), and a register 
 the program or header RAM (one cycle). The base of 7 plus 2 gives 9.
 Cycles spent queueing behind earlier messages are counted apart, as the testbench's
 ``enc_queue_cycles``: when the previous message's last wire beat is transferred at edge ``p``,
-the message cannot leave before ``p+1``. The encoder also takes at most one source beat a cycle
-and runs each pass of an output beat in a cycle of its own, so an earlier message occupies it
-for the larger of its source beats and its passes. Message ``k``, whose first beat is
+the message cannot leave before ``p+1``. The encoder also runs each pass of an output beat in a
+cycle of its own and drops each source beat beyond its output beats in a cycle of its own, so an
+earlier message occupies it for its passes plus those extra source beats. Message ``k``, whose
+first beat is
 transferred at edge ``n(k)``, enters the fetch stage at ``s(k) = max(n(k) + 1, f(k-1))``, where
 the engine is free of message ``k-1`` at ``f(k-1) = max(s(k-1) + U(k-1), q(k-1) + 1)``, ``U`` is
-the larger of a message's source beats and passes, and ``q`` is the edge of its last source
-beat. A register access that steals a cycle from an earlier message adds one. The queueing of
+a message's passes plus its source beats beyond its output beats, and ``q`` is the edge of its
+last source beat. A register access that steals a cycle from an earlier message adds one. The queueing of
 message ``k`` is the larger of ``s(k) - (n(k) + 1)`` and ``p + 1 - (n(k) + 7)``. The skid buffer is
 not visible at the ports, so the testbench holds latency less queueing to the cap, for every
 message during whose latency the wire sink stayed ready and whose template keeps the rules.

@@ -134,6 +134,12 @@ package oec_model_pkg;
     int serial;
     bit cap_candidate;
     oec_message wait_for;
+    longint in_edges[$];     // source beats, as transferred
+    longint out_edges[$];    // output beats, as transferred
+    int passes;
+    longint fetch_edge;
+    longint free_edge;
+    int steals;
 
     function new();
       session = '0;
@@ -146,6 +152,10 @@ package oec_model_pkg;
       serial = 0;
       cap_candidate = 0;
       wait_for = null;
+      passes = 1;
+      fetch_edge = NEVER;
+      free_edge = NEVER;
+      steals = 0;
     endfunction
 
     function void resize(int length);
@@ -231,6 +241,12 @@ package oec_model_pkg;
     function int stalls();
       int total = 0;
       foreach (costs[j]) total += costs[j] - 1;
+      return total;
+    endfunction
+
+    function int passes();
+      int total = 0;
+      foreach (costs[j]) total += costs[j];
       return total;
     endfunction
   endclass

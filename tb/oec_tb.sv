@@ -155,6 +155,7 @@ module oec_tb;
   int high_client_percent = 0;
   int gap_percent = 0;
   int overflow_percent = 0;
+  int group_count_min = 0;
   int group_count_max = 2;
   int group_block_max = 32;
   int open_window = 256;
@@ -211,6 +212,19 @@ module oec_tb;
   int decode_hole_worst = 0;
   int host_in_refusals = 0;
   int wire_in_refusals = 0;
+  int host_out_idle = 0;
+  int host_out_idle_after[65];  // by template of the message before, 64 for unknown ones
+  int host_out_idle_inside[65];
+  int host_out_template = 64;
+  int host_in_gaps = 0;
+  int wire_in_gaps = 0;
+
+  // ENCODER OCCUPANCY
+  oec_message engine_previous = null;
+  int engine_run = 0;                 // stretch of back-to-back messages
+  longint engine_access_start[$];
+  longint engine_access_end[$];
+  int engine_access_run[$];           // stretch in which the access was allowed a steal
 
   // TEMPLATE LIBRARY
   localparam int NEW_ORDER = 1;
@@ -234,6 +248,7 @@ module oec_tb;
   localparam int REPLACE_ACK = 4;
   localparam int REPORT = 5;
   localparam int WINDOW_B = 10;
+  localparam int EXECUTION_REPORT = 15;
 
   function automatic oec_template define(int direction, int id, int length, int words, logic [7:0] chain,
                                          int low, int high);
@@ -261,15 +276,15 @@ module oec_tb;
     shape.set_op(0, 2, field_op(OP_COPY, TWO_BYTES, 0, 4, 8));
     shape.set_op(0, 3, field_op(OP_COPY, EIGHT_BYTES, 0, 8, 12));
 
-    shape = define(ENCODE, REPLACE, 64, 2, 8'h00, 44, 64);
+    shape = define(ENCODE, REPLACE, 64, 2, 8'h00, 52, 64);
     shape.set_op(0, 0, field_op(OP_COPY, FOUR_BYTES, 0, 0, 0));
     shape.set_op(0, 1, field_op(OP_SEQ, FOUR_BYTES, 0, 0, 4));
     shape.set_op(0, 2, field_op(OP_ORDER, TWO_BYTES, 0, 0, 8));
     shape.set_op(0, 3, field_op(OP_PRICE, FOUR_BYTES, 3, 16, 12));
-    shape.set_op(1, 0, field_op(OP_COPY, TWO_BYTES, 0, 24, 32));
-    shape.set_op(1, 1, field_op(OP_PRICE, EIGHT_BYTES, 1, 28, 40));
-    shape.set_op(1, 2, field_op(OP_COPY, EIGHT_BYTES, 0, 32, 48));
-    shape.set_op(1, 3, field_op(OP_COPY, FOUR_BYTES, 0, 40, 56));
+    shape.set_op(1, 0, field_op(OP_COPY, TWO_BYTES, 0, 32, 32));
+    shape.set_op(1, 1, field_op(OP_PRICE, EIGHT_BYTES, 1, 36, 40));
+    shape.set_op(1, 2, field_op(OP_COPY, EIGHT_BYTES, 0, 40, 48));
+    shape.set_op(1, 3, field_op(OP_COPY, FOUR_BYTES, 0, 48, 56));
 
     shape = define(ENCODE, STOP_ORDER, 32, 1, 8'h00, 28, 32);
     shape.set_op(0, 0, field_op(OP_ORDER, TWO_BYTES, 0, 0, 0));
@@ -306,7 +321,7 @@ module oec_tb;
     shape.set_op(1, 3, field_op(OP_PRICE, TWO_BYTES, 3, 48, 48));
     shape.set_op(2, 0, field_op(OP_PRICE, FOUR_BYTES, 4, 52, 52));
     shape.set_op(2, 1, field_op(OP_COPY, EIGHT_BYTES, 0, 84, 56));
-    shape.set_op(3, 0, field_op(OP_COPY, EIGHT_BYTES, 0, 56, 64));
+    shape.set_op(3, 0, field_op(OP_COPY, EIGHT_BYTES, 0, 64 - TAIL_BYTES, 64));
     shape.set_op(3, 1, field_op(OP_COPY, FOUR_BYTES, 0, 100, 72));
     shape.set_op(3, 2, field_op(OP_PRICE, EIGHT_BYTES, 6, 64, 80));
 
@@ -380,6 +395,24 @@ module oec_tb;
     shape.set_op(1, 2, field_op(OP_COPY, FOUR_BYTES, 0, 12, 16));
     shape.set_op(1, 3, field_op(OP_COPY, EIGHT_BYTES, 0, 16, 24));
     minimum_block[DECODE][EXECUTION] = 24;
+
+    // An execution report as exchanges send it, with 64 fixed bytes ahead of the fills
+    shape = define(DECODE, EXECUTION_REPORT, 64, 2, 8'h00, 68, 68);
+    shape.set_header(64, 2, 8'h00, 1'b1, 1'b1);
+    shape.descriptor = group_word(64, 2);
+    shape.set_op(0, 0, field_op(OP_COPY, FOUR_BYTES, 0, 0, 0));
+    shape.set_op(0, 1, field_op(OP_SEQ, FOUR_BYTES, 0, 4, 4));
+    shape.set_op(0, 2, field_op(OP_ORDER, TWO_BYTES, 0, 8, 24));
+    shape.set_op(0, 3, field_op(OP_COPY, FOUR_BYTES, 0, 12, 28));
+    shape.set_op(1, 0, field_op(OP_COPY, EIGHT_BYTES, 0, 32, 32));
+    shape.set_op(1, 1, field_op(OP_PRICE, EIGHT_BYTES, 2, 40, 40));
+    shape.set_op(1, 2, field_op(OP_COPY, FOUR_BYTES, 0, 44, 48));
+    shape.set_op(1, 3, field_op(OP_COPY, EIGHT_BYTES, 0, 48, 56));
+    shape.set_op(2, 0, field_op(OP_COPY, EIGHT_BYTES, 0, 0, 0));
+    shape.set_op(2, 1, field_op(OP_PRICE, EIGHT_BYTES, 2, 8, 8));
+    shape.set_op(2, 2, field_op(OP_COPY, FOUR_BYTES, 0, 12, 16));
+    shape.set_op(2, 3, field_op(OP_COPY, EIGHT_BYTES, 0, 16, 24));
+    minimum_block[DECODE][EXECUTION_REPORT] = 24;
 
     shape = define(DECODE, CANCEL_ACK, 32, 1, 8'h00, 12, 24);
     shape.set_op(0, 0, field_op(OP_COPY, FOUR_BYTES, 0, 0, 0));
@@ -465,6 +498,30 @@ module oec_tb;
 
     shape = define(DECODE, PLAIN, 8, 1, 8'h00, 8, 16);
     shape.set_op(0, 0, field_op(OP_COPY, EIGHT_BYTES, 0, 0, 0));
+  endfunction
+
+  // Every field of the fixed part lies in window A of its beat and inside the shortest source message.
+  function automatic void check_window_a(int direction, int template_id);
+    oec_template shape = catalog[direction][template_id];
+    int fixed_beats = (int'(shape.header[12:1]) + 31) / 32;
+    int shortest = shape.has_group() ? shape.group_offset() : source_low[direction][template_id];
+    int beat = 0;
+    int size;
+    field_op_t op;
+    for (int w = 0; w < shape.word_count(); w++) begin
+      if (w > 0 && !shape.header[17 + w - 1]) beat++;
+      if (beat >= fixed_beats) break;
+      for (int n = 0; n < 4; n++) begin
+        op = shape.words[w][32*n +: 32];
+        if (!(op.kind == OP_COPY || op.kind == OP_PRICE || (direction == DECODE && (op.kind == OP_SEQ || op.kind == OP_ORDER))))
+          continue;
+        size = (op.kind == OP_PRICE) ? 4 : 1 << op.size;
+        if (model.window_of(beat, int'(op.src), size) != 0 || int'(op.src) + size > shortest)
+          fail($sformatf("template %0d of direction %0d reads source bytes %0d to %0d for beat %0d, %s",
+                         template_id, direction, op.src, int'(op.src) + size - 1, beat,
+                         "outside window A or the shortest message"));
+      end
+    end
   endfunction
 
   // MESSAGE GENERATION
@@ -564,7 +621,7 @@ module oec_tb;
     // Length, with the group laid out behind the fixed part
     if (direction == DECODE && shape.has_group()) begin
       offset = shape.group_offset();
-      count = (options.group_count >= 0) ? options.group_count : $urandom_range(group_count_max);
+      count = (options.group_count >= 0) ? options.group_count : $urandom_range(group_count_max, group_count_min);
       block = (options.group_block >= 0) ? options.group_block
                                           : $urandom_range(minimum_block[direction][template_id], group_block_max);
       present = (options.group_present >= 0) ? options.group_present : count;
@@ -701,8 +758,10 @@ module oec_tb;
       host_current.first_edge = cycle;
       result = board.host_accepted(host_current);
       host_current.cap_candidate = result.cap_ok;
+      host_current.passes = result.passes();
       if (host_current.inserted) inserts_in_flight[host_current.insert_index]++;
     end
+    host_current.in_edges.push_back(cycle);
     host_in_progress = cycle;
     host_beat++;
     if (host_beat == host_current.beats()) begin
@@ -724,22 +783,87 @@ module oec_tb;
     end
   endfunction
 
-  // Latency less queueing behind the previous wire message, for every message whose template keeps the
-  // cap's rules and whose wire sink stayed ready. A first beat that met a full skid buffer waited only
-  // behind earlier messages, and the queueing term takes that wait out.
+  // A register access to an encoder RAM may steal one cycle at any time while it is in flight, so each one
+  // in flight while the message held the encoder adds a cycle. It counts once in a stretch of back-to-back
+  // messages, because its steal delays the rest of the stretch.
+  function automatic void engine_release(oec_message message);
+    int found;
+    int extra = message.beats() - message.out_edges.size();
+    int occupancy = message.passes + ((extra > 0) ? extra : 0);
+    message.steals = 0;
+    forever begin
+      message.free_edge = message.fetch_edge + occupancy;
+      if (message.in_edges[$] + 1 > message.free_edge) message.free_edge = message.in_edges[$] + 1;
+      message.free_edge += message.steals;
+      found = 0;
+      foreach (engine_access_start[i]) begin
+        if (engine_access_run[i] != engine_run && engine_access_start[i] < message.free_edge
+            && engine_access_end[i] >= message.fetch_edge) found++;
+      end
+      if (found == message.steals) break;
+      message.steals = found;
+    end
+    foreach (engine_access_start[i]) begin
+      if (engine_access_start[i] < message.free_edge && engine_access_end[i] >= message.fetch_edge)
+        engine_access_run[i] = engine_run;
+    end
+  endfunction
+
+  function automatic string edge_list(longint edges[$]);
+    string text = "";
+    foreach (edges[i]) text = {text, $sformatf(" %0d", edges[i])};
+    return text;
+  endfunction
+
+  function automatic void show_engine(string title, oec_message message);
+    string free_text = "";
+    if (message == null) return;
+    if (message.free_edge != NEVER) free_text = $sformatf(", free at %0d with %0d steals", message.free_edge, message.steals);
+    $display("  %s: host message %0d, template %0d, %0d source beats, %0d passes, fetch at %0d%s",
+             title, message.serial, {message.data[3], message.data[2]}, message.beats(), message.passes,
+             message.fetch_edge, free_text);
+    $display("    host_in beats at%s", edge_list(message.in_edges));
+    $display("    wire_out beats at%s", edge_list(message.out_edges));
+  endfunction
+
+  // Latency less queueing, for every message whose template keeps the cap's rules and whose wire sink
+  // stayed ready. Queueing is the wait for the encoder to be free of the message ahead, or for that
+  // message's last wire beat, whichever is longer.
   function automatic void encode_latency(oec_message source);
+    oec_message previous = engine_previous;
     longint latency;
     longint queue;
+    longint behind;
     if (source == null) return;
+
+    // Fetch edge behind the message ahead
+    source.fetch_edge = source.first_edge + 1;
+    if (previous != null) engine_release(previous);
+    if (previous != null && previous.free_edge > source.fetch_edge) source.fetch_edge = previous.free_edge;
+    else engine_run++;
+    engine_previous = source;
+    while (engine_access_end.size() > 0 && engine_access_end[0] < source.fetch_edge) begin
+      void'(engine_access_start.pop_front());
+      void'(engine_access_end.pop_front());
+      void'(engine_access_run.pop_front());
+    end
+
+    // Cap
     latency = cycle - source.first_edge;
-    queue = wire_last_edge + 1 - (source.first_edge + 7);
-    if (queue < 0) queue = 0;
+    queue = source.fetch_edge - (source.first_edge + 1);
+    behind = wire_last_edge + 1 - (source.first_edge + 7);
+    if (behind > queue) queue = behind;
     if (!source.cap_candidate || last_wire_unready >= source.first_edge) return;
     cap_messages++;
     if (int'(latency - queue) > worst_latency) worst_latency = int'(latency - queue);
-    if (latency - queue > 9)
+    if (latency - queue > 9) begin
       fail($sformatf("encode latency %0d less %0d queueing for host message %0d (template %0d, first beat at edge %0d)",
                      latency, queue, source.serial, {source.data[3], source.data[2]}, source.first_edge));
+      if (board.errors <= 3) begin
+        show_engine("message ahead", previous);
+        show_engine("late message", source);
+      end
+    end
   endfunction
 
   function automatic void wire_out_transfer();
@@ -750,6 +874,7 @@ module oec_tb;
       wire_observed.session = wire_out_user_seen[7:0];
       wire_observed.first_edge = cycle;
       wire_source = board.encode_started(cycle);
+      if (wire_source != null) wire_source.out_edges.push_back(cycle);
       encode_latency(wire_source);
       // Random responses answer only orders that have gone out on the wire, as an exchange would.
       if (wire_source != null && wire_source.inserted) begin
@@ -757,6 +882,8 @@ module oec_tb;
         open_orders.push_back(wire_source.insert_index);
         if (open_orders.size() > 1024) void'(open_orders.pop_front());
       end
+    end else if (wire_source != null) begin
+      wire_source.out_edges.push_back(cycle);
     end
     wire_observed.append_beat(wire_out_data_seen, wire_out_keep_seen, wire_out_user_seen);
     if (wire_first_beat == NEVER) wire_first_beat = cycle;
@@ -772,6 +899,11 @@ module oec_tb;
     end
   endfunction
 
+  function automatic int template_of(oec_message message);
+    int id = int'({message.data[3], message.data[2]});
+    return (id < 64) ? id : 64;
+  endfunction
+
   function automatic void host_out_transfer();
     if ($isunknown({host_out_data_seen, host_out_keep_seen, host_out_last_seen, host_out_user_seen}))
       fail($sformatf("host_out beat at edge %0d carries unknown bits", cycle));
@@ -779,7 +911,12 @@ module oec_tb;
       host_observed = new();
       host_observed.session = host_out_user_seen[7:0];
       host_observed.first_edge = cycle;
+      host_out_idle_after[host_out_template] += host_out_idle;
+      host_out_template = (board.decode_waiting.size() > 0) ? template_of(board.decode_waiting[0]) : 64;
+    end else begin
+      host_out_idle_inside[host_out_template] += host_out_idle;
     end
+    host_out_idle = 0;
     host_observed.append_beat(host_out_data_seen, host_out_keep_seen, host_out_user_seen);
     if (host_first_beat == NEVER) host_first_beat = cycle;
     host_final_beat = cycle;
@@ -790,6 +927,14 @@ module oec_tb;
       board.check_decode(host_observed);
       host_observed = null;
     end
+  endfunction
+
+  function automatic bit host_pending();
+    return host_current != null || host_queue.size() > 0 || (host_generate && host_budget > 0);
+  endfunction
+
+  function automatic bit wire_pending();
+    return wire_current != null || wire_queue.size() > 0 || (wire_generate && wire_budget > 0);
   endfunction
 
   function automatic void drive_sources();
@@ -859,6 +1004,7 @@ module oec_tb;
       if (model.sequence_known(DECODE, s)) inbound_next[s] = model.sequence_now(DECODE, s);
     end
     wire_last_edge = NEVER;
+    engine_previous = null;
   endfunction
 
   function automatic void check_reset_outputs();
@@ -882,6 +1028,8 @@ module oec_tb;
   // Everything that moves on the streams happens here, between two clk edges: first the transfers of
   // the edge just passed, then the outputs for the next edge are captured, then the inputs are driven.
   function automatic void step();
+    if (wire_first_beat != NEVER && !host_in_tvalid && host_pending()) host_in_gaps++;
+    if (host_first_beat != NEVER && !wire_in_tvalid && wire_pending()) wire_in_gaps++;
     if (host_in_tvalid && host_in_ready_seen) host_in_transfer();
     if (wire_in_tvalid && wire_in_ready_seen) wire_in_transfer();
     if (host_in_tvalid && !host_in_ready_seen) host_in_refusals++;
@@ -889,6 +1037,7 @@ module oec_tb;
     if (watching) begin
       if (wire_out_valid_seen && wire_out_tready) wire_out_transfer();
       if (host_out_valid_seen && host_out_tready) host_out_transfer();
+      else if (host_first_beat != NEVER) host_out_idle++;
       if (host_out_valid_seen && host_out_tready) decode_hole = 0;
       else if (board.decode_waiting.size() > 0 && host_out_tready) decode_hole++;
       if (decode_hole > decode_hole_worst) decode_hole_worst = decode_hole;
@@ -998,6 +1147,7 @@ module oec_tb;
                                 output logic [31:0] read_data, output bit done);
     int waited = 0;
     bit write = (kind == WRITE);
+    bit uses_encoder_ram = encoder_ram_access(write, address);
     string problem;
     logic [31:0] expected;
     logic [31:0] mask;
@@ -1015,6 +1165,11 @@ module oec_tb;
     reg_wdata = write ? data : '0;
     reg_req = 1'b1;
     if (write) model.register_write_start(address, data);
+    if (uses_encoder_ram) begin
+      engine_access_start.push_back(cycle);
+      engine_access_end.push_back(FOREVER);
+      engine_access_run.push_back(-1);
+    end
     waited = 0;
     forever begin
       @(negedge reg_clk);
@@ -1028,6 +1183,7 @@ module oec_tb;
         break;
       end
     end
+    if (uses_encoder_ram) engine_access_end[engine_access_end.size() - 1] = cycle;
     if (done) begin
       read_data = reg_rdata;
       ack_count++;
@@ -1067,6 +1223,17 @@ module oec_tb;
       register_served++;
     end
   end
+
+  // Reads, commits and sequence writes in the encoder's regions take an encoder RAM port.
+  function automatic bit encoder_ram_access(bit write, logic [15:0] address);
+    int lane;
+    case (address[15:12])
+      REGION_ENC_PROGRAM: if (address[11]) return 0;
+      REGION_ENC_HEADER, REGION_ENC_SEQUENCE: if (address[11:8] != 4'd0) return 0;
+      default: return 0;
+    endcase
+    return !(write && staging_lane(address, lane));
+  endfunction
 
   function automatic int queue_request(int kind, logic [15:0] address, logic [31:0] data);
     request_kind.push_back(kind);
@@ -1280,6 +1447,14 @@ module oec_tb;
     wire_beats = 0;
     host_first_beat = NEVER;
     host_beats = 0;
+    host_out_idle = 0;
+    host_out_template = 64;
+    foreach (host_out_idle_after[t]) host_out_idle_after[t] = 0;
+    foreach (host_out_idle_inside[t]) host_out_idle_inside[t] = 0;
+    host_in_gaps = 0;
+    wire_in_gaps = 0;
+    host_in_refusals = 0;
+    wire_in_refusals = 0;
   endfunction
 
   function automatic int rate(longint first, longint final_edge, int beats);
@@ -1346,10 +1521,16 @@ module oec_tb;
 
   // TESTS
   task automatic test_workload();
-    bring_up('{NEW_ORDER, CANCEL, REPLACE, STOP_ORDER}, '{ACK, EXECUTION, CANCEL_ACK, REPLACE_ACK}, 8);
+    int encode_templates[$] = '{NEW_ORDER, CANCEL, REPLACE, STOP_ORDER};
+    int decode_templates[$] = '{ACK, EXECUTION_REPORT, CANCEL_ACK, REPLACE_ACK};
+    bring_up(encode_templates, decode_templates, 8);
+    foreach (encode_templates[i]) check_window_a(ENCODE, encode_templates[i]);
+    foreach (decode_templates[i]) check_window_a(DECODE, decode_templates[i]);
     host_mix = '{NEW_ORDER, NEW_ORDER, NEW_ORDER, CANCEL, CANCEL, CANCEL, REPLACE, REPLACE, STOP_ORDER};
-    wire_mix = '{ACK, ACK, ACK, ACK, ACK, ACK, ACK, EXECUTION, CANCEL_ACK, CANCEL_ACK, CANCEL_ACK,
+    wire_mix = '{ACK, ACK, ACK, ACK, ACK, ACK, ACK, EXECUTION_REPORT, CANCEL_ACK, CANCEL_ACK, CANCEL_ACK,
                  REPLACE_ACK, REPLACE_ACK};
+    // Execution reports carry two fills, as trades on both sides of a stop order do.
+    group_count_min = 2;
     group_count_max = 2;
     group_block_max = 26;
     reset_rates();
@@ -1360,6 +1541,20 @@ module oec_tb;
     drain(4000);
     $display("FIGURE enc_beats_per_kcycle %0d", rate(wire_first_beat, wire_final_beat, wire_beats));
     $display("FIGURE dec_beats_per_kcycle %0d", rate(host_first_beat, host_final_beat, host_beats));
+
+    // Idle host_out cycles, by the template of the message that they follow
+    $display("host_out idle in %0d of %0d cycles; wire_in refused %0d beats",
+             host_final_beat - host_first_beat + 1 - host_beats, host_final_beat - host_first_beat + 1, wire_in_refusals);
+    for (int t = 0; t <= 64; t++) begin
+      if (host_out_idle_after[t] + host_out_idle_inside[t] > 0)
+        $display("  template %0d: %0d idle cycles after its last beat, %0d between its beats", t, host_out_idle_after[t],
+                 host_out_idle_inside[t]);
+    end
+
+    // The rates are the design's only while both inputs are offered a beat in every cycle.
+    if (host_in_gaps != 0 || wire_in_gaps != 0)
+      fail($sformatf("the bench left host_in idle for %0d cycles and wire_in for %0d with messages to send",
+                     host_in_gaps, wire_in_gaps));
     finish_run();
   endtask
 
