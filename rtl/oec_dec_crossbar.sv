@@ -1,4 +1,4 @@
-// Decode byte-lane crossbar: the source window at the walk offset, scattered into 32 lanes.
+// Decode byte-lane crossbar from the source window into 32 output lanes.
 module oec_dec_crossbar
   import oec_pkg::*;
 (

@@ -1,4 +1,4 @@
-// Decode check, lookup, restore and out stages, ending in the host_out register.
+// Decode check, lookup, restore and out stages.
 module oec_dec_output
   import oec_pkg::*;
 (

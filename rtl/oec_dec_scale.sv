@@ -1,4 +1,4 @@
-// Decode scatter and scale stages: crossbar output register and the two price scalers.
+// Decode scatter and scale stages with the two price scalers.
 module oec_dec_scale (
   input  logic              clk,
   input  logic              rst,

@@ -1,4 +1,4 @@
-// Decode template sequencer: header and program reads, words mapped to beats, items for the walk.
+// Decode template sequencer, reading headers and field programs for the walk.
 module oec_dec_sequencer
   import oec_pkg::*;
 (
@@ -147,6 +147,7 @@ module oec_dec_sequencer
   logic              context_id_high;
   logic [7:0]        context_session;
   logic [3:0]        context_words;
+  logic [11:0]       context_length;
   logic [7:0]        context_chain;
   logic              context_group;
   logic              context_unknown;
@@ -198,8 +199,9 @@ module oec_dec_sequencer
     fresh_group = header_group && !fresh_unknown;
   end
 
-  logic [3:0] words;
-  logic [7:0] chain;
+  logic [3:0]  words;
+  logic [11:0] length;
+  logic [7:0]  chain;
   logic       group;
   logic       unknown;
   logic [5:0] next_beat;
@@ -210,6 +212,7 @@ module oec_dec_sequencer
   always_comb begin
     if (context_fresh) begin
       words = fresh_words;
+      length = header_length;
       chain = header_chain;
       group = fresh_group;
       unknown = fresh_unknown;
@@ -217,6 +220,7 @@ module oec_dec_sequencer
       descriptor_wanted = fresh_group;
     end else begin
       words = context_words;
+      length = context_length;
       chain = context_chain;
       group = context_group;
       unknown = context_unknown;
@@ -244,11 +248,21 @@ module oec_dec_sequencer
   logic first_read;
   logic [3:0] word_after;
   logic [2:0] reads;
+  logic       words_left;                     // a word of the fixed part remains to be read
+  logic [6:0] following_beat;                 // beat of the word after the next one
+  logic       word_last;                      // the next word is the last one run
 
+  // Words that map past the fixed part are not read. A beat is inside the fixed part when its
+  // first byte is, which needs no beat count.
   assign word_ram = context_next_word[0];
+  assign words_left = context_next_word < words
+                      && (12'({next_beat, 5'd0}) < length || next_beat == 6'd0);
+  assign following_beat = 7'(next_beat) + 7'(!chain[context_next_word[2:0]]);
+  assign word_last = context_next_word + 4'd1 >= words
+                     || ({following_beat, 5'd0} >= length && following_beat != 7'd0);
 
   always_comb begin
-    word_wanted = context_active && !unknown && context_next_word < words;
+    word_wanted = context_active && !unknown && words_left;
     word_read = word_wanted
                 && !(word_ram ? block_program1 : block_program0)
                 && item_reserved < 3'(ITEMS);
@@ -256,14 +270,15 @@ module oec_dec_sequencer
     descriptor_read = context_active && !unknown && descriptor_wanted && !block_header;
 
     entry_wanted = context_active && group && !unknown && !context_entry_done && descriptor_ready
-                   && context_next_word >= words;
+                   && !words_left;
     entry_read = entry_wanted
                  && !(entry_word[0] ? block_program1 : block_program0)
                  && item_reserved < 3'(ITEMS);
 
     word_after = context_next_word + 4'(word_read);
     done_after = !context_active || unknown
-                 || (word_after >= words && (!group || context_entry_done || entry_read));
+                 || ((word_read ? word_last : !words_left)
+                     && (!group || context_entry_done || entry_read));
 
     // The next message's first reads share the edge with the last reads of this one when the
     // ports allow: header word 0 and program word 0 from RAM 0, and its sequence number.
@@ -324,22 +339,28 @@ module oec_dec_sequencer
     end
   end
 
+  item_info_t issue_info;
+
+  always_comb begin
+    issue_info.group = entry_read;
+    issue_info.unknown = 1'b0;
+    issue_info.beat = next_beat;
+    issue_info.beat_end = word_last || !chain[context_next_word[2:0]];
+    issue_info.words_end = word_last;
+    issue_info.beats = 7'd1;
+    issue_info.last_keep = 6'd32;
+    issue_info.has_group = group;
+    issue_info.session = context_session;
+    if (context_descriptor == DESCRIPTOR_READ) begin
+      issue_info.header = 12'(descriptor_offset) + 12'(TAIL_BYTES);
+    end else begin
+      issue_info.header = 12'(context_offset) + 12'(TAIL_BYTES);
+    end
+  end
+
   always_ff @(posedge clk) begin
     flight_other_ram <= word_read ? word_ram : entry_word[0];
-    flight_info.group <= entry_read;
-    flight_info.unknown <= 1'b0;
-    flight_info.beat <= next_beat;
-    flight_info.beat_end <= context_next_word + 4'd1 >= words || !chain[context_next_word[2:0]];
-    flight_info.words_end <= context_next_word + 4'd1 >= words;
-    flight_info.beats <= 7'd1;
-    flight_info.last_keep <= 6'd32;
-    flight_info.has_group <= group;
-    flight_info.session <= context_session;
-    if (context_descriptor == DESCRIPTOR_READ) begin
-      flight_info.header <= 12'(descriptor_offset) + 12'(TAIL_BYTES);
-    end else begin
-      flight_info.header <= 12'(context_offset) + 12'(TAIL_BYTES);
-    end
+    flight_info <= issue_info;
   end
 
   // Program word 0 takes its header fields from the header RAM output as it lands.
@@ -349,8 +370,9 @@ module oec_dec_sequencer
     first_info.group = 1'b0;
     first_info.unknown = fresh_unknown;
     first_info.beat = 6'd0;
-    first_info.beat_end = fresh_unknown || fresh_words == 4'd1 || !header_chain[0];
-    first_info.words_end = fresh_unknown || fresh_words == 4'd1;
+    first_info.words_end = fresh_unknown || fresh_words == 4'd1
+                           || (!header_chain[0] && fresh_beats == 7'd1);
+    first_info.beat_end = first_info.words_end || !header_chain[0];
     first_info.beats = fresh_unknown ? 7'd1 : fresh_beats;
     first_info.last_keep = fresh_last_keep;
     first_info.has_group = fresh_group;
@@ -399,6 +421,7 @@ module oec_dec_sequencer
 
     if (context_fresh && !first_read) begin
       context_words <= fresh_words;
+      context_length <= header_length;
       context_chain <= header_chain;
       context_group <= fresh_group;
       context_unknown <= fresh_unknown;
@@ -534,7 +557,6 @@ module oec_dec_sequencer
 
   // ITEM QUEUE
   field_t [3:0] item_store [ITEMS];
-  item_info_t   info_store [ITEMS];
   logic [1:0]   store_write;
   logic [1:0]   store_read;
   logic [1:0]   writes;
@@ -548,6 +570,8 @@ module oec_dec_sequencer
   assign writes = 2'(flight_other) + 2'(flight_first);
 
   // Items of the current message land ahead of the next message's word 0 read at the same edge.
+  item_info_t info_landing [ITEMS];           // each slot's content after this edge
+
   for (genvar i = 0; i < ITEMS; i++) begin : g_item
     logic         take_other;
     logic         take_first;
@@ -571,7 +595,7 @@ module oec_dec_sequencer
     end
 
     assign item_store[i] = fields;
-    assign info_store[i] = info;
+    assign info_landing[i] = take_other ? flight_info : (take_first ? first_info : info);
   end
 
   always_ff @(posedge clk) begin
@@ -590,12 +614,35 @@ module oec_dec_sequencer
     end
   end
 
+  // The head item's control fields sit in a register of their own, loaded with the slot that
+  // will be the head after this edge, so the walk's decisions start from flops. An entry word
+  // issued into an empty queue becomes the head as the bypass. Both outcomes of the walk's pop
+  // are prepared, and the pop only picks one.
   item_info_t   head_info;
+  logic         head_valid;
+  item_info_t   head_kept;
+  item_info_t   head_popped;
   field_t [3:0] head_fields;
+  logic [2:0]   count_landed;                 // items held after this edge's writes
 
-  assign head_info = bypass_group ? flight_info : info_store[store_read];
+  assign count_landed = item_count + 3'(writes);
+  assign head_kept = count_landed == 3'd0 ? issue_info : info_landing[store_read];
+  assign head_popped = count_landed == 3'd1 ? issue_info : info_landing[store_read + 2'd1];
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      head_valid <= 1'b0;
+    end else if (item_pop) begin
+      head_valid <= count_landed != 3'd1 || entry_read;
+    end else begin
+      head_valid <= count_landed != 3'd0 || entry_read;
+    end
+
+    head_info <= item_pop ? head_popped : head_kept;
+  end
+
   assign head_fields = bypass_group ? entry_fields : item_store[store_read];
-  assign item_valid = item_count != 3'd0 || bypass_group;
+  assign item_valid = head_valid;
   assign item_group = head_info.group;
   assign item_unknown = head_info.unknown;
   assign item_beat = head_info.beat;

@@ -1,4 +1,4 @@
-// Decode session stamper: expected sequence numbers, gap check, forwarding and commits.
+// Decode session stamper for the expected sequence numbers.
 module oec_dec_stamper (
   input  logic        clk,
   input  logic        rst,
@@ -126,22 +126,33 @@ module oec_dec_stamper (
   assign received_next = check_value + 32'd1;
 
   // FORWARDING
-  // The newest uncancelled number of the session wins over the one read at fetch.
-  logic [31:0] expected;
+  // The newest uncancelled number of the session wins over the one read at fetch. The received
+  // number is compared with every candidate at once and the winner's result is taken.
+  logic [PENDING-1:0] pending_live;
+  logic [PENDING-1:0] pending_equal;
+  logic               expect_equal;
+  logic               equal;
 
   always_comb begin
-    expected = expect_value[expect_read];
+    for (int i = 0; i < PENDING; i++) begin
+      logic [2:0] age;
+      age = 3'(i) - pending_read;
+      pending_live[i] = 4'(age) < pending_count && !pending_cancelled[i];
+      pending_equal[i] = pending_value[i] == check_value;
+    end
+
+    expect_equal = expect_value[expect_read] == check_value;
+    equal = expect_equal;
     for (int k = 0; k < PENDING; k++) begin
       logic [2:0] slot;
       slot = pending_read + 3'(k);
-      if (4'(k) < pending_count && !pending_cancelled[slot]
-          && pending_session[slot] == check_session) begin
-        expected = pending_value[slot];
+      if (pending_live[slot] && pending_session[slot] == check_session) begin
+        equal = pending_equal[slot];
       end
     end
   end
 
-  assign gap = check_seq && (check_high || check_value != expected);
+  assign gap = check_seq && (check_high || !equal);
 
   // HEAD WRITE-BACK
   logic head_ready;

@@ -1,4 +1,4 @@
-// Decode walk stage: source beats, window offset and the repeating-group loop.
+// Decode walk stage, which places the source window and walks repeating groups.
 module oec_dec_walk
   import oec_pkg::*;
 (
@@ -222,15 +222,12 @@ module oec_dec_walk
   // CURRENT BEAT AND TAIL
   // The tail keeps the last TAIL_BYTES of the previous beat, so the buffer holds source bytes
   // 32*c - TAIL up to 32*c + 63 around the current beat c.
-  localparam int TAIL_BITS = TAIL > 0 ? 8 * TAIL : 8;
-
-  logic [255:0]         current;
-  logic [TAIL_BITS-1:0] tail;
-  logic                 current_valid;
-  logic                 current_last;
-  logic [5:0]           current_keep;
-  logic [5:0]           current_beat;
-  logic                 buffer_clk;
+  logic [255:0] current;
+  logic         current_valid;
+  logic         current_last;
+  logic [5:0]   current_keep;
+  logic [5:0]   current_beat;
+  logic         buffer_clk;
 
   oec_clock_gate u_buffer_gate (
     .clk         (clk),
@@ -239,10 +236,8 @@ module oec_dec_walk
     .gated_clk   (buffer_clk)
   );
 
-  // Skipping lands on the next message's first beat, whose tail is never read.
   always_ff @(posedge buffer_clk) begin
     current <= skip ? queue_data[queue_read] : head_data;
-    tail <= current[255 -: TAIL_BITS];
   end
 
   always_ff @(posedge clk) begin
@@ -268,7 +263,14 @@ module oec_dec_walk
   logic                next_same;
   logic [7:0]          known_end;
 
+  // Skipping lands on the next message's first beat, whose tail is never read.
   if (TAIL > 0) begin : g_tail
+    logic [8*TAIL-1:0] tail;
+
+    always_ff @(posedge buffer_clk) begin
+      tail <= current[255 -: 8*TAIL];
+    end
+
     assign buffer = {head_data, current, tail};
   end else begin : g_no_tail
     assign buffer = {head_data, current};
@@ -582,7 +584,7 @@ module oec_dec_walk
             emit = 1'b1;
             if (cycle != last_cycle) begin
               cycle_next = cycle + 2'd1;
-              // window B starts one beat further into the buffer
+              // Window B starts one beat further into the buffer.
               if (window_b && cycle + 2'd1 == first_b) begin
                 base_next = base0 >= 6'd32 ? 6'd63 : base0 + 6'd32;
               end
@@ -805,7 +807,7 @@ module oec_dec_walk
       end
     end
 
-    // load a program word; its first cycle reads window A
+    // load a program word
     if (load_word) begin
       item_pop = 1'b1;
       state_next = WORD;

@@ -1,4 +1,4 @@
-// Decoder engine: exchange responses from the wire back into host messages.
+// Decoder engine, turning exchange responses into host messages.
 module oec_decoder
   import oec_pkg::*;
 (
