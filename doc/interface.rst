@@ -77,8 +77,8 @@ address        name               access meaning
 0x0003         DEC_MESSAGES       R      host messages transferred
 0x0004         ENC_FAULTS         R      wire messages transferred with a non-zero status
 0x0005         DEC_FAULTS         R      host messages transferred with a non-zero status
-0x0006         ENC_STALLS         R      encoder stall cycles: extra passes, register steals, stamper bubbles
-0x0007         DEC_STALLS         R      decoder stall cycles, counted alike
+0x0006         ENC_STALLS         R      encoder stall cycles: passes after a beat's first, register steals, stamper bubbles
+0x0007         DEC_STALLS         R      decoder stall cycles: passes after a beat's first, register steals, descriptor reads
 0x1000-0x17FF  ENC_PROGRAM        RW     ``{template[5:0], word[2:0], operation[1:0]}``
 0x2000-0x27FF  DEC_PROGRAM        RW     the same, decode
 0x3000-0x30FF  ENC_HEADER         RW     ``{template[5:0], word, half}``; half 0 is bits 31:0

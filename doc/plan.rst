@@ -140,9 +140,11 @@ planned at 40 and set to 32 after the trial synthesis, so the tail ``T = WINDOW_
 * window B covers source bytes ``32*j + 32 - T`` to ``32*j + 63``.
 
 A field whose source bytes lie in window A is gathered in the beat's first cycle. One that
-needs window B is gathered in a second cycle. A source that lies in neither, or that runs past
-the last byte of the source message, reads as zero and marks the message malformed. Source
-bytes before byte 0 read as zero.
+needs window B is gathered in a second cycle. A source that lies in neither window reads as
+zero and marks the message malformed. A source that runs past the last byte of the source
+message marks the message malformed, and its bytes past the end read as zero. The decoder also
+zeroes the field's bytes before the end, while the encoder copies them, so the testbench checks
+only fields that lie wholly past the end. Source bytes before byte 0 read as zero.
 
 Repeating groups (decode)
 -------------------------
@@ -157,7 +159,12 @@ entry word.
 The group is malformed when ``BL`` is 0 or above 32, when ``N`` is above 63, or when the
 group header or an entry runs past the message's last byte. The walk stops there: entries
 before the faulty one are sent, and the message is marked malformed. A count of 0 sends the
-fixed part alone.
+fixed part alone. When the walk stops early or the count is 0, TLAST and the status go on the
+last beat already produced. An entry takes one pass, plus one for its third and fourth prices.
+
+The walk only moves forward through the source. It starts at the source beat of the last fixed
+beat that runs a word, so a group header that starts before that beat is a faulty group: no
+entries are sent and the message is malformed.
 
 Order table
 ===========
@@ -202,10 +209,12 @@ encode and the next expected inbound number on decode.
   plus one is committed when the message's TLAST beat is transferred with a status of zero. Only
   a message that has a ``SEQ`` field commits. A message sent with a fault status, or discarded by
   a core reset, consumes no number.
-* Decode. The received number is compared with the expected one. A difference sets the gap
-  status. The expected number then becomes the received number plus one, committed when the
+* Decode. The received number is compared with the expected one. A difference in the low 32
+  bits, or a non-zero received byte above them, sets the gap status. The expected number then
+  becomes the low 32 bits of the received number plus one, gap or not, committed when the
   message's TLAST beat is transferred on ``host_out``. A later message of the same session
-  already in the decoder is checked against that new number.
+  already in the decoder is checked against that new number. A client order ID of 1,024 or more
+  makes no lookup.
 
 A register write of a session's number becomes that session's newest value at once: later
 messages count from it, and write-backs of messages that were already past that point do not
