@@ -142,9 +142,9 @@ planned at 40 and set to 32 after the trial synthesis, so the tail ``T = WINDOW_
 A field whose source bytes lie in window A is gathered in the beat's first cycle. One that
 needs window B is gathered in a second cycle. A source that lies in neither window reads as
 zero and marks the message malformed. A source that runs past the last byte of the source
-message marks the message malformed, and its bytes past the end read as zero. The decoder also
-zeroes the field's bytes before the end, while the encoder copies them, so the testbench checks
-only fields that lie wholly past the end. Source bytes before byte 0 read as zero.
+message marks the message malformed, and its bytes past the end read as zero. Its bytes before
+the end are left unspecified, because the decoder zeroes them and the encoder need not, so the
+testbench checks only fields that lie wholly past the end. Source bytes before byte 0 read as zero.
 
 Repeating groups (decode)
 -------------------------
