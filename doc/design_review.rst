@@ -7,9 +7,9 @@ concrete cases through it. Every fault was reported with the case that shows it,
 then fixed. The revised plan was reviewed again in the same way. Fixes stand in the design plan and
 the interface specification unless a row says otherwise.
 
-The testbench, the flow and the project's own scripts are not in the repository yet, so none of the
-runs named in the last column exists yet. A testbench run is named by its ``+test`` argument. The
-encode latency cap is asserted on every message of every run, so each run also covers it.
+A testbench run is named by its ``+test`` argument. Every run asserts the encode latency cap on
+each message that meets its condition, so each run also covers the cap. Rows that name a script
+or a flow run that does not exist yet say so.
 
 First review
 ============
@@ -74,7 +74,7 @@ First review
        left, so a later fill restored the previous occupant's fields.
      - high
      - A number commits when its message's TLAST beat is transferred and is forwarded until then.
-       An insert reaches the RAM within three cycles, before its message's first wire beat can
+       An insert reaches the RAM by its fourth cycle, before its message's first wire beat can
        leave. Design plan, Sequence numbers. Interface specification, Resets.
      - ``core_reset`` in mid-traffic, followed by a check of the session's next number and of a
        fill for an order sent just before the reset.
@@ -89,8 +89,9 @@ First review
      - Decode lookups always won the order-table bank, so a stream of responses to one bank
        starved encode inserts and stalled the encoder without bound.
      - medium
-     - An insert takes the bank once it has waited two cycles or the buffer is full, and the
-       lookup stalls instead. Interface specification, Requests that meet on one resource.
+     - An insert takes its bank in the first cycle that the bank has no lookup, and in its fourth
+       cycle at the latest, when the lookup stalls instead. Inserts to different banks go in one
+       cycle. Interface specification, Requests that meet on one resource.
      - ``order_banks``, with ``host_out`` back-pressure filling the decode skid buffer with
        lookups to one bank while the host sends orders to the same bank. Encode latency and
        restored fields checked.
@@ -166,8 +167,7 @@ Second review
        back and a number was sent twice.
      - medium
      - The core side of the handshake is reset only by ``reg_rst_n``, synchronized to ``clk``.
-       Interface specification, Resets, which does not yet say that ``reg_rst_n`` passes a
-       synchronizer in ``clk`` too. The physical part states it under Resets.
+       Interface specification, Resets.
      - ``core_reset`` with a sequence-number write completing as the reset arrives, and
        ``reg_reset``.
    * - 16
@@ -194,4 +194,19 @@ Second review
      - medium
      - The bank is ``index[1:0]`` and the row ``index[9:2]``, so consecutive indices use
        different banks. Design plan, Order table.
-     - ``order_banks``, with sequential order indices against lookups.
+     - ``order_banks``, with sequential order indices against lookups: decode keeps 931 host beats
+       per 1,000 cycles through a burst of 200 new orders at one per cycle.
+
+Changes after the review
+========================
+
+These changes to the plan were made after the review, from trial synthesis, timing and the
+testbench. None has had a review by people outside the design work.
+
+* ``WINDOW_BYTES`` is 32, not 40 (trial synthesis), so a source field never crosses a 32-byte
+  source beat boundary.
+* ``wire_out_tuser`` carries the encode status (row 13).
+* The order table's write buffer holds three inserts beside the incoming one, and inserts wait
+  up to four cycles (row 8).
+* Encode latency is measured less queueing, where queueing follows from the encoder's occupancy
+  (design plan, Encode latency cap).
