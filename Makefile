@@ -1,0 +1,108 @@
+BUILD ?= build/cheviot_oec
+DESIGN_JSON ?= design.json
+
+export FLOW_HOME ?= /opt/orfs/flow
+export BUILD_DIR := $(BUILD)
+export DESIGN_JSON
+export TMPDIR := /tmp
+export YOSYS_MAX_THREADS := 6
+
+RTL := $(shell python3 -c 'import json, sys; print(*json.load(open(sys.argv[1]))["files"])' $(DESIGN_JSON))
+LOGS := $(BUILD)/logs
+OPENROAD := openroad -no_init -no_splash -exit
+
+# A stage reruns only when the sum of its inputs changes: the stamp is rewritten only then.
+section = awk '/^\# [A-Z][A-Z ]*$$/ { keep = ($$0 == "\# $(1)") } keep' flow/settings.tcl
+define stamp
+	@mkdir -p $(LOGS)
+	@{ sha256sum $(filter-out FORCE,$^); $(foreach name,DESIGN PLATFORM $(1),$(call section,$(name));) } > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+endef
+run = /usr/bin/time -f "$(1) %e s %M kB" -o $(LOGS)/$(1).time
+
+.PHONY: synth floorplan grid scan global place ci-flow picture ir check-floorplan check-floorplan-faults early clean FORCE
+
+synth: $(BUILD)/synth/synth.v
+floorplan: $(BUILD)/floorplan.odb
+grid: $(BUILD)/grid.odb
+scan: $(BUILD)/scan.odb
+global: $(BUILD)/global.odb
+place: $(BUILD)/placed.odb
+
+# SYNTHESIS
+$(BUILD)/synth.sum: $(RTL) flow/synth.tcl FORCE
+	$(call stamp,SYNTHESIS)
+
+$(BUILD)/synth/synth.v: $(BUILD)/synth.sum
+	$(call run,synth) yosys -c flow/synth.tcl > $(LOGS)/synth.log 2>&1 || { tail -20 $(LOGS)/synth.log; exit 1; }
+	@cat $(LOGS)/synth.time
+
+# FLOORPLAN
+$(BUILD)/floorplan.sum: $(BUILD)/synth/synth.v flow/common.tcl flow/floorplan.tcl FORCE
+	$(call stamp,FLOORPLAN)
+
+$(BUILD)/floorplan.odb: $(BUILD)/floorplan.sum
+	$(call run,floorplan) $(OPENROAD) flow/floorplan.tcl > $(LOGS)/floorplan.log 2>&1 || { tail -20 $(LOGS)/floorplan.log; exit 1; }
+	@cat $(LOGS)/floorplan.time
+
+# POWER GRID
+$(BUILD)/grid.sum: $(BUILD)/floorplan.odb flow/common.tcl flow/grid.tcl FORCE
+	$(call stamp,FLOORPLAN)
+
+$(BUILD)/grid.odb: $(BUILD)/grid.sum
+	$(call run,grid) $(OPENROAD) flow/grid.tcl > $(LOGS)/grid.log 2>&1 || { tail -20 $(LOGS)/grid.log; exit 1; }
+	@cat $(LOGS)/grid.time
+
+# SCAN FLOP SWAP
+$(BUILD)/scan.sum: $(BUILD)/grid.odb flow/common.tcl flow/scan.tcl FORCE
+	$(call stamp,SYNTHESIS SCAN)
+
+$(BUILD)/scan.odb: $(BUILD)/scan.sum
+	$(call run,scan) $(OPENROAD) flow/scan.tcl > $(LOGS)/scan.log 2>&1 || { tail -20 $(LOGS)/scan.log; exit 1; }
+	@cat $(LOGS)/scan.time
+
+# PLACEMENT
+$(BUILD)/global.sum: $(BUILD)/scan.odb flow/common.tcl flow/global.tcl constraints/func.sdc FORCE
+	$(call stamp,PLACEMENT)
+
+$(BUILD)/global.odb: $(BUILD)/global.sum
+	$(call run,global) $(OPENROAD) flow/global.tcl > $(LOGS)/global.log 2>&1 || { tail -20 $(LOGS)/global.log; exit 1; }
+	@cat $(LOGS)/global.time
+
+$(BUILD)/placed.sum: $(BUILD)/global.odb flow/common.tcl flow/detail.tcl constraints/func.sdc FORCE
+	$(call stamp,PLACEMENT)
+
+$(BUILD)/placed.odb: $(BUILD)/placed.sum
+	$(call run,detail) $(OPENROAD) flow/detail.tcl > $(LOGS)/detail.log 2>&1 || { tail -20 $(LOGS)/detail.log; exit 1; }
+	@cat $(LOGS)/detail.time
+
+# CHECKS
+ci-flow: $(BUILD)/global.odb
+	$(call run,check) $(OPENROAD) flow/check.tcl > $(LOGS)/check.log 2>&1 || { grep FAIL $(LOGS)/check.log; tail -5 $(LOGS)/check.log; exit 1; }
+	@tail -1 $(LOGS)/check.log
+
+check-floorplan: $(BUILD)/placed.odb
+	$(OPENROAD) scripts/check_floorplan.tcl
+
+check-floorplan-faults: $(BUILD)/placed.odb
+	$(OPENROAD) tests/cases/floorplan_faults.tcl > $(LOGS)/floorplan_faults.log 2>&1
+	@if FLOORPLAN_ODB=$(BUILD)/faults_floorplan.odb PLACED_ODB=$(BUILD)/faults_placed.odb $(OPENROAD) scripts/check_floorplan.tcl; then \
+	  echo "check_floorplan passed a database with planted faults"; exit 1; \
+	else echo "check_floorplan failed on the planted faults, as it must"; fi
+
+early: $(BUILD)/placed.odb
+	signoff run signoff/cheviot_oec.toml --early $(BUILD)/placed.odb
+
+# PICTURE
+$(BUILD)/placed.png: $(BUILD)/placed.odb flow/picture.tcl
+	QT_QPA_PLATFORM=offscreen openroad -no_init -no_splash -gui -exit flow/picture.tcl > $(LOGS)/picture.log 2>&1 || { tail -20 $(LOGS)/picture.log; exit 1; }
+
+picture: $(BUILD)/placed.png
+
+# STATIC DROP ESTIMATE
+ir: $(BUILD)/placed.odb
+	$(call run,ir) $(OPENROAD) flow/ir.tcl > $(LOGS)/ir.log 2>&1 || { tail -20 $(LOGS)/ir.log; exit 1; }
+	@grep -A8 "IR report" $(BUILD)/reports/ir.rpt | grep -E "Net|Percentage"
+
+clean:
+	rm -rf $(BUILD)

@@ -1,0 +1,27 @@
+source flow/settings.tcl
+source flow/common.tcl
+set_thread_count $threads
+load_stage scan
+read_sdc $sdc
+source $platform/setRC.tcl
+set_dont_use $dont_use
+set_routing_layers -signal [join $signal_layers -] -clock [join $clock_layers -]
+
+# PORT BUFFERS
+# The buffers that synthesis put in for fanout go, so that repair buffers each net for its placed loads.
+remove_buffers
+buffer_ports
+
+# GLOBAL PLACEMENT
+global_placement -timing_driven -density $place_density
+
+# REPAIR
+estimate_parasitics -placement
+repair_design
+global_connect
+
+# TIMING AT SS
+file mkdir $build/reports
+report_timing_summary $build/reports/global_timing.rpt
+
+write_db $build/global.odb
