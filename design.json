@@ -3,6 +3,7 @@
   "files": [
     "rtl/oec_pkg.sv",
     "rtl/oec_sync.sv",
+    "rtl/oec_reset_register.sv",
     "rtl/oec_clock_gate.sv",
     "rtl/oec_sram_256x128.sv",
     "rtl/oec_sram_128x64.sv",

@@ -29,8 +29,7 @@ foreach module [split [string trim [tee -q -s result.string select -list-mod =* 
 }
 
 # COARSE
-synth -top $design -flatten -booth -noabc -extra-map +/choices/kogge-stone.v -run :fine
-synth -top $design -flatten -booth -noabc -extra-map +/choices/kogge-stone.v -run fine:check
+synth -top $design -flatten -booth -noabc -extra-map +/choices/kogge-stone.v
 opt -purge
 
 # FLOPS
@@ -58,7 +57,26 @@ hilomap -singleton -hicell {*}$tie_high -locell {*}$tie_low
 insbuf -buf {*}$pass_buffer
 
 # REPORTS
+set liberty_args [concat {*}[lmap lib [concat $slow_libs $macro_libs] { list -liberty $lib }]]
 tee -o $out/check.rpt check -assert -mapped
-tee -o $out/cells.rpt stat -top $design {*}[concat {*}[lmap lib [concat $slow_libs $macro_libs] { list -liberty $lib }]]
+tee -o $out/cells.rpt stat -top $design {*}$liberty_args
+tee -q -o $out/cells.json stat -json -top $design {*}$liberty_args
+
+# The log lines of the Liberty reads stand ahead of the JSON in that file.
+regexp {\n(\{.*)} [read [open $out/cells.json]] -> json
+set totals [dict get [json::json2dict $json] design]
+set counts {instances 0 flops 0 buffers 0 macros 0}
+dict for {cell count} [dict get $totals num_cells_by_type] {
+  dict incr counts instances $count
+  if {[string match DFF* $cell]} { dict incr counts flops $count }
+  if {[string match BUF* $cell]} { dict incr counts buffers $count }
+  if {$cell in $macros} { dict incr counts macros $count }
+}
+set summary [open $out/cells.txt w]
+dict for {name count} $counts {
+  puts $summary [format "%-12s %8d" $name $count]
+}
+puts $summary [format "%-12s %8.1f" area_um2 [dict get $totals area]]
+close $summary
 
 write_verilog -noattr -noexpr -nohex -nodec $out/synth.v

@@ -85,6 +85,71 @@ module cheviot_oec
   assign reg_rst = !reg_rst_n_synced;
   assign reg_reset_core = !reg_rst_n_core;
 
+  // CORE RESET REGISTERS
+  // The synchronized reset drives the port gating and one reset register for each unit, so that
+  // it reaches a few loads instead of every flop. A unit enters and leaves reset one cycle after
+  // the ports. Each register is an instance of its own, so synthesis keeps them apart.
+  logic host_skid_reset;
+  logic wire_skid_reset;
+  logic encoder_reset;
+  logic decoder_reset;
+  logic table_reset;
+  logic register_reset;
+
+  oec_reset_register u_host_skid_reset (
+    .clk (clk),
+    .d   (rst),
+    .q   (host_skid_reset)
+  );
+
+  oec_reset_register u_wire_skid_reset (
+    .clk (clk),
+    .d   (rst),
+    .q   (wire_skid_reset)
+  );
+
+  oec_reset_register u_encoder_reset (
+    .clk (clk),
+    .d   (rst),
+    .q   (encoder_reset)
+  );
+
+  oec_reset_register u_decoder_reset (
+    .clk (clk),
+    .d   (rst),
+    .q   (decoder_reset)
+  );
+
+  oec_reset_register u_table_reset (
+    .clk (clk),
+    .d   (rst),
+    .q   (table_reset)
+  );
+
+  oec_reset_register u_register_reset (
+    .clk (clk),
+    .d   (rst),
+    .q   (register_reset)
+  );
+
+  // PORT GATING
+  // The handshakes are gated from the second clk edge of a core reset. The engines see the gated
+  // ready of their outputs, so in their last cycle before reset no beat leaves that the port did
+  // not move. A beat that a skid buffer takes in that cycle is dropped by its reset.
+  logic host_in_ready;
+  logic wire_in_ready;
+  logic enc_out_valid;
+  logic enc_out_ready;
+  logic dec_out_valid;
+  logic dec_out_ready;
+
+  assign host_in_tready = host_in_ready && !rst;
+  assign wire_in_tready = wire_in_ready && !rst;
+  assign wire_out_tvalid = enc_out_valid && !rst;
+  assign enc_out_ready = wire_out_tready && !rst;
+  assign host_out_tvalid = dec_out_valid && !rst;
+  assign dec_out_ready = host_out_tready && !rst;
+
   // ENCODE PATH
   logic         enc_in_valid;
   logic         enc_in_ready;
@@ -92,7 +157,6 @@ module cheviot_oec
   logic [31:0]  enc_in_keep;
   logic         enc_in_last;
   logic [7:0]   enc_in_user;
-  logic         enc_out_valid;
   logic         insert_valid;
   logic [9:0]   insert_index;
   logic [127:0] insert_entry;
@@ -100,10 +164,10 @@ module cheviot_oec
 
   oec_skid_buffer u_host_skid (
     .clk       (clk),
-    .rst       (rst),
+    .rst       (host_skid_reset),
     .scan_en   (scan_en),
     .s_tvalid  (host_in_tvalid),
-    .s_tready  (host_in_tready),
+    .s_tready  (host_in_ready),
     .s_tdata   (host_in_tdata),
     .s_tkeep   (host_in_tkeep),
     .s_tlast   (host_in_tlast),
@@ -123,7 +187,6 @@ module cheviot_oec
   logic [31:0]  dec_in_keep;
   logic         dec_in_last;
   logic [7:0]   dec_in_user;
-  logic         dec_out_valid;
   logic         lookup_valid;
   logic [9:0]   lookup_index;
   logic         lookup_ready;
@@ -132,10 +195,10 @@ module cheviot_oec
 
   oec_skid_buffer u_wire_skid (
     .clk       (clk),
-    .rst       (rst),
+    .rst       (wire_skid_reset),
     .scan_en   (scan_en),
     .s_tvalid  (wire_in_tvalid),
-    .s_tready  (wire_in_tready),
+    .s_tready  (wire_in_ready),
     .s_tdata   (wire_in_tdata),
     .s_tkeep   (wire_in_tkeep),
     .s_tlast   (wire_in_tlast),
@@ -168,7 +231,7 @@ module cheviot_oec
   // ENGINES
   oec_encoder u_encoder (
     .clk            (clk),
-    .rst            (rst),
+    .rst            (encoder_reset),
     .scan_en        (scan_en),
     .in_valid       (enc_in_valid),
     .in_ready       (enc_in_ready),
@@ -176,8 +239,9 @@ module cheviot_oec
     .in_keep        (enc_in_keep),
     .in_last        (enc_in_last),
     .in_user        (enc_in_user),
+    .upstream_valid (host_in_tvalid),
     .out_valid      (enc_out_valid),
-    .out_ready      (wire_out_tready),
+    .out_ready      (enc_out_ready),
     .out_data       (wire_out_tdata),
     .out_keep       (wire_out_tkeep),
     .out_last       (wire_out_tlast),
@@ -197,7 +261,7 @@ module cheviot_oec
 
   oec_decoder u_decoder (
     .clk            (clk),
-    .rst            (rst),
+    .rst            (decoder_reset),
     .scan_en        (scan_en),
     .in_valid       (dec_in_valid),
     .in_ready       (dec_in_ready),
@@ -206,7 +270,7 @@ module cheviot_oec
     .in_last        (dec_in_last),
     .in_user        (dec_in_user),
     .out_valid      (dec_out_valid),
-    .out_ready      (host_out_tready),
+    .out_ready      (dec_out_ready),
     .out_data       (host_out_tdata),
     .out_keep       (host_out_tkeep),
     .out_last       (host_out_tlast),
@@ -225,15 +289,10 @@ module cheviot_oec
     .stall_cycle    (dec_stall)
   );
 
-  // TVALID falls in the cycle after the synchronized reset rises, one edge before the out
-  // registers clear, so the outputs are low from the second clk edge of a core reset.
-  assign wire_out_tvalid = enc_out_valid && !rst;
-  assign host_out_tvalid = dec_out_valid && !rst;
-
   // ORDER TABLE
   oec_order_table u_order_table (
     .clk            (clk),
-    .rst            (rst),
+    .rst            (table_reset),
     .scan_en        (scan_en),
     .insert_valid   (insert_valid),
     .insert_index   (insert_index),
@@ -254,7 +313,7 @@ module cheviot_oec
   // REGISTER PORT
   oec_reg_port u_reg_port (
     .clk               (clk),
-    .rst               (rst),
+    .rst               (register_reset),
     .reg_reset_core    (reg_reset_core),
     .reg_clk           (reg_clk),
     .reg_rst           (reg_rst),

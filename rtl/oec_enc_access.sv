@@ -21,6 +21,7 @@ module oec_enc_access
   input  logic                  header_wanted,
   input  logic                  sequence_live,
   input  logic                  sequence_wanted,
+  input  logic                  start_coming,         // a start may read program RAM 0, header and sequence next cycle
   input  logic                  deferred_valid,
 
   // RAM OUTPUTS
@@ -28,7 +29,7 @@ module oec_enc_access
   input  logic [63:0]           header_data,
   input  logic [63:0]           sequence_data,
 
-  // PORT OWNERSHIP AT THIS EDGE
+  // PORT OWNERSHIP IN THIS CYCLE
   output logic [1:0]            program_taken,
   output logic [1:0]            program_taken_read,
   output logic                  header_taken,
@@ -41,17 +42,22 @@ module oec_enc_access
 
   localparam logic [4:0] WAIT_LIMIT = 5'd16;
 
+  logic       granted;
   logic       busy;
   logic [4:0] wait_count;
   logic       forced;
   logic       pending;
   logic       free;
   logic       perform;
+  logic       block;
   logic       sequence_write;
+  logic       start_port;
   logic [1:0] access_select;
   logic       access_half;
 
-  assign pending = ram_request && !busy && !ram_done && !rst;
+  // DECISION FOR THE NEXT CYCLE
+  // The port is chosen a cycle ahead, so the engine sees its RAM ports taken from registers.
+  assign pending = ram_request && !granted && !busy && !ram_done && !rst;
   assign forced = wait_count == WAIT_LIMIT;
   assign sequence_write = ram_select == 2'd3 && ram_write;
 
@@ -65,46 +71,58 @@ module oec_enc_access
     endcase
   end
 
-  // A sequence write is never forced, because a deferred commit must reach the RAM first.
-  assign perform = pending && (free || (forced && !sequence_write));
-
-  always_comb begin
-    program_taken = '0;
-    program_taken[0] = perform && ram_select == 2'd0;
-    program_taken[1] = perform && ram_select == 2'd1;
-    program_taken_read = program_taken & {2{!ram_write}};
-  end
-
-  assign header_taken = perform && ram_select == 2'd2;
-  assign header_taken_read = header_taken && !ram_write;
-  assign sequence_taken = perform && ram_select == 2'd3 && !ram_write;
-  assign register_write = perform && sequence_write;
+  // A sequence write is never forced, because a deferred commit must reach the RAM first. The
+  // look-ahead for a start comes from the host port late in the cycle, so it acts last.
+  assign start_port = ram_select != 2'd1 && !sequence_write;
+  assign perform = pending && ((free && !(start_coming && start_port)) || (forced && !sequence_write));
 
   // The engine loses one cycle when a sequence write has waited 16 cycles: the bubble gives
   // the deferred commit a free write cycle.
-  assign pass_block = pending && sequence_write && forced && !perform;
-  assign steal = (perform && forced) || pass_block;
+  assign block = pending && sequence_write && forced && !perform;
 
+  // A performed access leaves pending low from the next cycle, which clears the count.
   always_ff @(posedge clk) begin
-    if (rst || !pending || perform || pass_block) begin
+    if (rst || !pending || (forced && sequence_write)) begin
       wait_count <= '0;
     end else if (!forced) begin
       wait_count <= wait_count + 5'd1;
     end
   end
 
-  // The done pulse follows the access even into a core reset, so no access is repeated.
+  // TAKEN PORTS
   always_ff @(posedge clk) begin
     if (rst) begin
-      busy <= 1'b0;
+      granted <= 1'b0;
+      program_taken <= '0;
+      header_taken <= 1'b0;
+      sequence_taken <= 1'b0;
+      register_write <= 1'b0;
+      steal <= 1'b0;
+      pass_block <= 1'b0;
     end else begin
-      busy <= perform;
+      granted <= perform;
+      program_taken[0] <= perform && ram_select == 2'd0;
+      program_taken[1] <= perform && ram_select == 2'd1;
+      header_taken <= perform && ram_select == 2'd2;
+      sequence_taken <= perform && ram_select == 2'd3 && !ram_write;
+      register_write <= perform && sequence_write;
+      steal <= (perform && forced) || block;
+      pass_block <= block;
     end
+  end
+
+  assign program_taken_read = program_taken & {2{!ram_write}};
+  assign header_taken_read = header_taken && !ram_write;
+
+  // The done pulse follows a taken port even into a core reset, so no access is repeated.
+  always_ff @(posedge clk) begin
+    busy <= granted;
     ram_done <= busy;
   end
 
+  // The request holds its select until done, so the copy follows it while it waits.
   always_ff @(posedge clk) begin
-    if (perform) begin
+    if (pending) begin
       access_select <= ram_select;
       access_half <= ram_half;
     end

@@ -186,9 +186,11 @@ module oec_enc_output
   assign out_state_kept = out_merge ? merged_state : out_state;
   assign spare_state_kept = spare_merge ? merged_state : spare_state;
 
+  // The sink's ready reaches only the clock gates. A full out register loads on its transfer
+  // alone and an empty one never transfers, so the slot state picks the data.
   assign out_load = transfer || out_merge;
   assign spare_load = !transfer && spare_merge;
-  assign out_slot_next = transfer ? (spare_merge ? merged : spare_slot) : merged;
+  assign out_slot_next = (out_state == SLOT_FULL) ? (spare_merge ? merged : spare_slot) : merged;
 
   oec_clock_gate u_out_gate (
     .clk         (clk),

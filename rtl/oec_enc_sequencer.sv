@@ -16,6 +16,7 @@ module oec_enc_sequencer
   input  logic [31:0]           in_keep,
   input  logic                  in_last,
   input  logic [7:0]            in_user,
+  input  logic                  upstream_valid,       // a beat is offered at the port of the skid buffer
 
   // TEMPLATE READS
   output logic [1:0]            program_read,
@@ -39,10 +40,10 @@ module oec_enc_sequencer
   output logic                  header_wanted,
   output logic                  sequence_live,
   output logic                  sequence_wanted,
+  output logic                  start_coming,
 
   // STAMPER
   output logic                  start_issue,
-  output logic [7:0]            start_session,
   output logic                  message_begin,
   output logic [7:0]            message_session,
 
@@ -75,6 +76,7 @@ module oec_enc_sequencer
   output logic [8*TAIL_KEEP-1:0] source_tail,
   output logic [5:0]            source_count,         // bytes of the pass window that are present
   output logic                  extra_pass,
+  output logic                  fetch_blocked,        // a template read lost its port to the register access
 
   // ORDER INSERT
   output logic                  insert_valid,
@@ -236,9 +238,7 @@ module oec_enc_sequencer
   logic         head_last;
   logic         second_valid;
   logic [255:0] second_data;
-  logic [31:0]  second_keep;
   logic [5:0]   second_count;
-  logic         second_last;
   logic         expect_first;
   logic         push;
   logic         pop;
@@ -262,10 +262,8 @@ module oec_enc_sequencer
   logic [1:0]   live_program_tag;
   logic         live_header_q;
   logic         stale_header;
-  logic [6:0]   live_header_address;
   logic         live_sequence_q;
   logic         stale_sequence;
-  logic [6:0]   live_sequence_address;
 
   // MESSAGE STATE
   logic         message_active;
@@ -299,8 +297,8 @@ module oec_enc_sequencer
   logic         start_possible;
   logic [15:0]  start_template_now;
   logic [7:0]   start_session_now;
-  logic [3:0]   header_words;
-  logic [3:0]   words_limit;
+  logic         fetch_template_known;
+  logic         first_words_left;
   logic         words_left;
   logic         word_ram;
   logic [1:0]   capture_program;
@@ -308,6 +306,8 @@ module oec_enc_sequencer
   logic [1:0]   reread_program;
   logic         reread_header;
   logic         reread_sequence;
+  logic         word_ready;
+  logic         start_ready;
   logic         do_word;
   logic         do_start;
 
@@ -320,10 +320,11 @@ module oec_enc_sequencer
   assign start_session_now = start_pending ? pending_session : in_user;
 
   // The word count comes straight from the header RAM in the cycle after its read, so a
-  // one-word template lets the next message start one cycle after its own start.
-  assign header_words = used_words(header_fields.valid, header_fields.words, fetch_template);
-  assign words_limit = fetch_first_cycle ? header_words : fetch_words;
-  assign words_left = fetch_active && (fetch_word < words_limit);
+  // one-word template lets the next message start one cycle after its own start. In that cycle
+  // the fetch is at word 1, so only a count of two or more leaves words.
+  assign fetch_template_known = fetch_template < 16'(TEMPLATES);
+  assign first_words_left = header_fields.valid && fetch_template_known && header_fields.words >= 4'd2;
+  assign words_left = fetch_active && (fetch_first_cycle ? first_words_left : fetch_word < fetch_words);
   assign word_ram = fetch_word[0];
 
   always_comb begin
@@ -336,23 +337,29 @@ module oec_enc_sequencer
   assign reread_header = stale_header && !header_taken;
   assign reread_sequence = stale_sequence && !sequence_taken;
 
-  assign do_word = words_left
-                && !stale_program[word_ram]
-                && free_program[word_ram]
-                && !program_taken[word_ram];
+  assign word_ready = words_left && !stale_program[word_ram] && free_program[word_ram];
+  assign do_word = word_ready && !program_taken[word_ram];
 
-  assign do_start = !words_left
-                 && start_possible
-                 && free_program[0] && !stale_program[0] && !program_taken[0]
-                 && (!live_header_q || message_begin) && !stale_header && !header_taken
-                 && (!live_sequence_q || message_begin) && !stale_sequence && !sequence_taken;
+  assign start_ready = !words_left
+                    && start_possible
+                    && free_program[0] && !stale_program[0]
+                    && (!live_header_q || message_begin) && !stale_header
+                    && (!live_sequence_q || message_begin) && !stale_sequence;
+  assign do_start = start_ready && !program_taken[0] && !header_taken && !sequence_taken;
 
+  // A take that meets a read the access could not foresee costs the engine a cycle, which
+  // counts as a steal.
+  assign fetch_blocked = (word_ready && program_taken[word_ram])
+                      || (start_ready && (program_taken[0] || header_taken || sequence_taken));
+
+  // A start and a word read never meet, so the addresses follow the words left and only the
+  // RAM enables wait for the start decision.
   always_comb begin
     for (int r = 0; r < 2; r++) begin
       program_read[r] = reread_program[r] || (do_word && word_ram == r[0]) || (do_start && r == 0);
       if (reread_program[r]) begin
         program_address[r] = live_program_address[r];
-      end else if (do_start && r == 0) begin
+      end else if (!words_left && r == 0) begin
         program_address[r] = {start_template_now[5:0], 2'b00};
       end else begin
         program_address[r] = {fetch_template[5:0], fetch_word[2:1]};
@@ -361,21 +368,21 @@ module oec_enc_sequencer
   end
 
   assign header_read = do_start || reread_header;
-  assign header_address = reread_header ? live_header_address : {start_template_now[5:0], 1'b0};
+  // A live header or sequence word always belongs to the message being fetched.
+  assign header_address = reread_header ? {fetch_template[5:0], 1'b0} : {start_template_now[5:0], 1'b0};
   assign sequence_read = do_start || reread_sequence;
-  assign sequence_address = reread_sequence ? live_sequence_address : start_session_now[7:1];
+  assign sequence_address = reread_sequence ? fetch_session[7:1] : start_session_now[7:1];
 
   assign start_issue = do_start;
-  assign start_session = start_session_now;
 
-  // Busy indications for the register access
+  // Busy indications for the register access, which decides a cycle ahead. A fetch with words
+  // left holds both program RAMs, and a start also holds RAM 1 for word 1.
   always_comb begin
     for (int r = 0; r < 2; r++) begin
       program_live[r] = live_program_q[r];
       program_wanted[r] = stale_program[r]
-                       || (fetch_active && fetch_word[0] == r[0]
-                           && fetch_word < (fetch_first_cycle ? 4'd8 : fetch_words))
-                       || (r == 0 && start_possible);
+                       || (fetch_active && fetch_word < (fetch_first_cycle ? 4'd8 : fetch_words))
+                       || start_possible;
     end
   end
 
@@ -383,6 +390,9 @@ module oec_enc_sequencer
   assign header_wanted = stale_header || start_possible;
   assign sequence_live = live_sequence_q;
   assign sequence_wanted = stale_sequence || start_possible;
+
+  // first beat next cycle
+  assign start_coming = (in_valid || upstream_valid) && (push ? in_last : expect_first);
 
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -456,15 +466,31 @@ module oec_enc_sequencer
     end
   end
 
+  // pending start
   always_ff @(posedge clk) begin
-    if (push && expect_first && !do_start && !start_ahead) begin
+    if (push && expect_first && !start_ahead) begin
       pending_template <= in_data[31:16];
       pending_session <= in_user;
     end
+  end
 
+  // fetch descriptor
+  logic fetch_clock;
+
+  oec_clock_gate u_fetch_gate (
+    .clk         (clk),
+    .enable      (do_start),
+    .test_enable (scan_en),
+    .gated_clk   (fetch_clock)
+  );
+
+  always_ff @(posedge fetch_clock) begin
+    fetch_template <= start_template_now;
+    fetch_session <= start_session_now;
+  end
+
+  always_ff @(posedge clk) begin
     if (do_start) begin
-      fetch_template <= start_template_now;
-      fetch_session <= start_session_now;
       fetch_word <= 4'd1;
     end else if (do_word) begin
       fetch_word <= fetch_word + 4'd1;
@@ -478,16 +504,9 @@ module oec_enc_sequencer
     for (int r = 0; r < 2; r++) begin
       if (program_read[r] && !reread_program[r]) begin
         live_program_address[r] <= program_address[r];
-        live_program_word[r] <= (do_start && r == 0) ? 4'd0 : fetch_word;
-        live_program_tag[r] <= (do_start && r == 0) ? !fetch_tag : fetch_tag;
+        live_program_word[r] <= (!words_left && r == 0) ? 4'd0 : fetch_word;
+        live_program_tag[r] <= (!words_left && r == 0) ? !fetch_tag : fetch_tag;
       end
-    end
-
-    if (header_read && !reread_header) begin
-      live_header_address <= header_address;
-    end
-    if (sequence_read && !reread_sequence) begin
-      live_sequence_address <= sequence_address;
     end
   end
 
@@ -508,7 +527,9 @@ module oec_enc_sequencer
   logic        word_in_next_beat;
   logic        beat_ends;
   logic        one_word_left;
-  logic        words_done_after;
+  logic        words_done_at_end;
+  logic        words_pending;
+  logic        word_from_begin;
   logic        load_word;
   logic        discard_word;
   logic        passes_done_after;
@@ -521,11 +542,6 @@ module oec_enc_sequencer
   assign next_real = source_real && !head_last;
   assign source_ready_a = !source_real || head_valid;
   assign source_ready_b = source_ready_a && (!next_real || second_valid);
-  // Comparisons of registered counts only, so that they run beside the pass decision
-  assign next_in_beat = (next_word < message_words) && (next_word_beat == beat);
-  assign word_in_next_beat = (next_word < message_words) && (next_word_beat == beat + 8'd1);
-  assign beat_is_last = beat + 8'd1 == message_beats;
-  assign one_word_left = next_word + 4'd1 == message_words;
   assign empty_beat = !word_valid && !next_in_beat;
 
   assign phases_present = {word.has_b2, word.has_b1, word.has_a2, 1'b1};
@@ -646,15 +662,22 @@ module oec_enc_sequencer
   assign drain_pop = message_active && message_passes_done && source_real && head_valid;
   assign pop = (pass_issue && pass_beat_last && source_real) || drain_pop;
   assign source_done_after = source_done || (pop && head_last);
-  assign words_done_after = (next_word == message_words) || ((load_word || discard_word) && one_word_left);
 
-  assign message_done_now = message_active && passes_done_after && source_done_after && words_done_after;
+  // Once the passes are done only a discard can take the last word, so the end of a message
+  // does not wait for the word load decision.
+  assign words_done_at_end = !words_pending || (one_word_left && word_available);
+
+  assign message_done_now = message_active && passes_done_after && source_done_after && words_done_at_end;
 
   assign begin_allowed = !message_active || message_done_now;
   assign message_begin = begin_allowed && live_header_q && !stale_header
                       && live_sequence_q && !stale_sequence
                       && live_program_q[0] && !stale_program[0];
   assign message_session = fetch_session;
+
+  // The wide loads pick between a message start and a word load with this select, which is true
+  // at every start and false at every load, so only their enables wait for the pass decision.
+  assign word_from_begin = !message_active || message_passes_done || !words_pending || pass_tlast;
 
   // Message start fields
   logic [183:32] first_data;       // host bytes 4 to 22 of the first beat
@@ -683,6 +706,53 @@ module oec_enc_sequencer
   end
   assign begin_order_index = first_data[47:32];
 
+  // Count comparisons
+  // The comparisons of the word and beat counts are held in flops, formed beforehand for each
+  // step that the next edge can take, so that the pass decision starts from registers.
+  logic            step_word;
+  logic            step_beat;
+  logic [3:0]      word_after;
+  logic [7:0]      word_beat_after;
+  logic [7:0]      beat_after;
+  logic            pending_after;
+  logic [1:0][2:0] beat_match;      // word beat, after no step or a word step, equals beat + 0, 1 or 2
+
+  assign step_word = load_word || discard_word;
+  assign step_beat = pass_issue && pass_beat_last;
+  assign word_after = next_word + 4'd1;
+  assign word_beat_after = next_word_beat + 8'(!message_chain[next_word[2:0]]);
+  assign beat_after = beat + 8'd1;
+  assign pending_after = word_after < message_words;
+
+  always_comb begin
+    for (int k = 0; k < 3; k++) begin
+      beat_match[0][k] = next_word_beat == beat + 8'(k);
+      beat_match[1][k] = word_beat_after == beat + 8'(k);
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (message_begin) begin
+      words_pending <= begin_words > 4'd1;
+      one_word_left <= begin_words == 4'd2;
+      beat_is_last <= begin_unknown || begin_beats == 8'd1;
+      next_in_beat <= begin_words > 4'd1 && header_fields.chain[0];
+      word_in_next_beat <= begin_words > 4'd1 && !header_fields.chain[0];
+    end else begin
+      if (step_word) begin
+        words_pending <= pending_after;
+        one_word_left <= word_after + 4'd1 == message_words;
+      end
+
+      if (step_beat) begin
+        beat_is_last <= beat_after + 8'd1 == message_beats;
+      end
+
+      next_in_beat <= (step_word ? pending_after : words_pending) && beat_match[step_word][2'(step_beat)];
+      word_in_next_beat <= (step_word ? pending_after : words_pending) && beat_match[step_word][2'(step_beat) + 2'd1];
+    end
+  end
+
   // Order insert
   logic [127:0] insert_word;
   logic         insert_candidate;
@@ -690,10 +760,10 @@ module oec_enc_sequencer
   logic [15:0]  insert_order_index;
   logic [119:0] insert_source;      // host bytes 8 to 22
 
-  assign insert_candidate = message_begin ? !begin_unknown : (load_word && next_word_beat == 8'd0);
-  assign insert_word = message_begin ? program_data[0] : program_data[next_word[0]];
-  assign insert_order_index = message_begin ? begin_order_index : message_order_index;
-  assign insert_source = message_begin ? first_data[183:64] : (head_valid ? head_data[183:64] : in_data[183:64]);
+  assign insert_candidate = (message_begin && !begin_unknown) || (load_word && next_word_beat == 8'd0);
+  assign insert_word = word_from_begin ? program_data[0] : program_data[next_word[0]];
+  assign insert_order_index = word_from_begin ? begin_order_index : message_order_index;
+  assign insert_source = word_from_begin ? first_data[183:64] : (head_valid ? head_data[183:64] : in_data[183:64]);
 
   always_comb begin
     insert_has_order = 1'b0;
@@ -731,7 +801,7 @@ module oec_enc_sequencer
 
   always_ff @(posedge insert_clock) begin
     insert_index <= insert_order_index[9:0];
-    insert_entry <= {1'b1, 1'b0, (message_begin ? fetch_template[5:0] : message_template), insert_source};
+    insert_entry <= {1'b1, 1'b0, (word_from_begin ? fetch_template[5:0] : message_template), insert_source};
   end
 
   // MESSAGE AND BEAT STATE
@@ -769,17 +839,30 @@ module oec_enc_sequencer
     end
   end
 
+  // message descriptor
+  logic message_clock;
+
+  oec_clock_gate u_message_gate (
+    .clk         (clk),
+    .enable      (message_begin),
+    .test_enable (scan_en),
+    .gated_clk   (message_clock)
+  );
+
+  always_ff @(posedge message_clock) begin
+    message_beats <= begin_unknown ? 8'd1 : begin_beats;
+    message_words <= begin_words;
+    message_chain <= header_fields.chain;
+    message_keep_last <= (begin_tail_bytes == 5'd0) ? '1 : ((32'd1 << begin_tail_bytes) - 32'd1);
+    message_template <= fetch_template[5:0];
+    message_session_q <= fetch_session;
+    message_order_index <= begin_order_index;
+  end
+
   always_ff @(posedge clk) begin
     if (message_begin) begin
       message_tag <= fetch_tag;
       message_unknown <= begin_unknown;
-      message_beats <= begin_unknown ? 8'd1 : begin_beats;
-      message_words <= begin_words;
-      message_chain <= header_fields.chain;
-      message_keep_last <= (begin_tail_bytes == 5'd0) ? '1 : ((32'd1 << begin_tail_bytes) - 32'd1);
-      message_template <= fetch_template[5:0];
-      message_session_q <= fetch_session;
-      message_order_index <= begin_order_index;
       message_inserted <= insert_fire;
       beat <= 8'd0;
       beat_first <= 1'b1;
@@ -797,7 +880,7 @@ module oec_enc_sequencer
       if (pass_issue) begin
         beat_first <= pass_beat_last;
         if (pass_beat_last) begin
-          beat <= beat + 8'd1;
+          beat <= beat_after;
           tail_data <= source_real ? head_data[255 -: 8*TAIL_KEEP] : '0;
           tail_count <= 5'(current_tail_count);
         end
@@ -810,9 +893,9 @@ module oec_enc_sequencer
         phase <= PHASE_A1;
       end
 
-      if (load_word || discard_word) begin
-        next_word <= next_word + 4'd1;
-        next_word_beat <= next_word_beat + 8'(!message_chain[next_word[2:0]]);
+      if (step_word) begin
+        next_word <= word_after;
+        next_word_beat <= word_beat_after;
       end
 
       if (pop && head_last) begin
@@ -834,80 +917,106 @@ module oec_enc_sequencer
   );
 
   always_ff @(posedge word_clock) begin
-    word <= message_begin ? plan_word(program_data[0], 8'd0) : plan_word(program_data[next_word[0]], next_word_beat);
+    word <= word_from_begin ? plan_word(program_data[0], 8'd0) : plan_word(program_data[next_word[0]], next_word_beat);
   end
 
   // SOURCE QUEUE REGISTERS
-  logic head_load;
-  logic second_load;
-  logic head_from_second;
-  logic head_clock;
-  logic second_clock;
+  // A beat stays in the slot it was written to, so a pop moves only the read slot and the slot
+  // data load from in_data under the push alone.
+  localparam int SLOTS = 3;
 
-  // The queue takes a beat in the cycle it pops one, so a message of one-beat passes streams
-  // at one beat a cycle with two entries. The pop comes from registered decode state.
+  typedef struct packed {
+    logic [255:0] data;
+    logic [31:0]  keep;
+    logic [5:0]   count;
+    logic         last;
+  } slot_t;
+
+  slot_t      slot [SLOTS];
+  logic [1:0] queue_count;
+  logic [1:0] read_slot;
+  logic [1:0] next_slot;
+  logic [1:0] write_slot;
   logic [5:0] in_count;
 
+  // The skid buffer forms TKEEP from a byte count, so the mask is a prefix and its length is
+  // read from where it ends, without an adder.
   always_comb begin
+    logic [31:0] mask_end;
+    for (int b = 0; b < 31; b++) begin
+      mask_end[b] = in_keep[b] && !in_keep[b + 1];
+    end
+    mask_end[31] = in_keep[31];
     in_count = '0;
     for (int b = 0; b < 32; b++) begin
-      in_count = in_count + 6'(in_keep[b]);
+      in_count = in_count | (mask_end[b] ? 6'(b + 1) : 6'd0);
     end
   end
 
-  assign in_ready = !rst && (!(head_valid && second_valid) || pop) && !(expect_first && start_pending);
+  // The queue takes a beat whenever a slot is free, so in_ready comes from registers alone. A
+  // first beat stays through the cycle its message starts, so one-beat messages keep two slots
+  // busy and the third takes the next beat.
+  assign in_ready = !rst && queue_count != 2'(SLOTS) && !(expect_first && start_pending);
   assign push = in_valid && in_ready;
-  assign head_from_second = pop && second_valid;
-  assign head_load = head_from_second || (push && (!head_valid || (pop && !second_valid)));
-  assign second_load = push && head_valid && !(pop && !second_valid);
+
+  assign next_slot = (read_slot == 2'(SLOTS - 1)) ? 2'd0 : read_slot + 2'd1;
+
+  assign head_valid = queue_count != 2'd0;
+  assign second_valid = queue_count[1];
+  assign head_data = slot[read_slot].data;
+  assign head_keep = slot[read_slot].keep;
+  assign head_count = slot[read_slot].count;
+  assign second_data = slot[next_slot].data;
+  assign second_count = slot[next_slot].count;
 
   always_ff @(posedge clk) begin
     if (rst) begin
-      head_valid <= 1'b0;
-      second_valid <= 1'b0;
+      queue_count <= 2'd0;
+      read_slot <= 2'd0;
+      write_slot <= 2'd0;
       expect_first <= 1'b1;
     end else begin
-      head_valid <= head_load || (head_valid && !pop);
-      second_valid <= second_load || (second_valid && !pop);
+      queue_count <= queue_count + 2'(push) - 2'(pop);
+
       if (push) begin
+        write_slot <= (write_slot == 2'(SLOTS - 1)) ? 2'd0 : write_slot + 2'd1;
         expect_first <= in_last;
+      end
+
+      if (pop) begin
+        read_slot <= next_slot;
       end
     end
   end
 
-  oec_clock_gate u_head_gate (
-    .clk         (clk),
-    .enable      (head_load),
-    .test_enable (scan_en),
-    .gated_clk   (head_clock)
-  );
-
-  oec_clock_gate u_second_gate (
-    .clk         (clk),
-    .enable      (second_load),
-    .test_enable (scan_en),
-    .gated_clk   (second_clock)
-  );
-
-  always_ff @(posedge head_clock) begin
-    if (head_from_second) begin
-      head_data <= second_data;
-      head_keep <= second_keep;
-      head_count <= second_count;
-      head_last <= second_last;
-    end else begin
-      head_data <= in_data;
-      head_keep <= in_keep;
-      head_count <= in_count;
+  // last flag of the head
+  always_ff @(posedge clk) begin
+    if (pop && second_valid) begin
+      head_last <= slot[next_slot].last;
+    end else if (pop || !head_valid) begin
       head_last <= in_last;
     end
   end
 
-  always_ff @(posedge second_clock) begin
-    second_data <= in_data;
-    second_keep <= in_keep;
-    second_count <= in_count;
-    second_last <= in_last;
+  for (genvar s = 0; s < SLOTS; s++) begin : g_slot
+    logic  slot_clock;
+    slot_t entry;
+
+    oec_clock_gate u_gate (
+      .clk         (clk),
+      .enable      (push && write_slot == 2'(s)),
+      .test_enable (scan_en),
+      .gated_clk   (slot_clock)
+    );
+
+    always_ff @(posedge slot_clock) begin
+      entry.data <= in_data;
+      entry.keep <= in_keep;
+      entry.count <= in_count;
+      entry.last <= in_last;
+    end
+
+    assign slot[s] = entry;
   end
 
 endmodule

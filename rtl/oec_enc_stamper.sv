@@ -7,9 +7,8 @@ module oec_enc_stamper
 
   // READS
   input  logic                  start_issue,
-  input  logic [7:0]            start_session,
   input  logic                  message_begin,
-  input  logic [7:0]            message_session,
+  input  logic [7:0]            message_session,      // also the session of the read in flight
   input  logic [63:0]           sequence_data,
 
   // PIPELINE
@@ -78,11 +77,11 @@ module oec_enc_stamper
     end
   end
 
+  // The copy is taken in every cycle and read only after a deferral, so the sink's ready reaches
+  // the valid flag alone.
   always_ff @(posedge clk) begin
-    if (defer_commit) begin
-      deferred_session <= commit_session;
-      deferred_value <= commit_value;
-    end
+    deferred_session <= commit_session;
+    deferred_value <= commit_value;
   end
 
   // NEWEST VALUES OF THE LAST EDGE
@@ -130,16 +129,22 @@ module oec_enc_stamper
   endfunction
 
   // READ IN FLIGHT
-  logic [7:0]  live_session;
+  // The value follows every write of the session, because a new read clears the flag anyway,
+  // so the start decision reaches the flag alone.
   logic        override_valid;
+  logic        override_hit;
   logic [31:0] override_value;
+
+  assign override_hit = written_valid && written_session == message_session;
 
   always_ff @(posedge clk) begin
     if (start_issue) begin
-      live_session <= start_session;
       override_valid <= 1'b0;
-    end else if (written_valid && written_session == live_session) begin
+    end else if (override_hit) begin
       override_valid <= 1'b1;
+    end
+
+    if (override_hit) begin
       override_value <= written_value;
     end
   end
@@ -162,7 +167,7 @@ module oec_enc_stamper
       begin_value = deferred_value;
     end else if (written_valid && written_session == message_session) begin
       begin_value = written_value;
-    end else if (override_valid && live_session == message_session) begin
+    end else if (override_valid) begin
       begin_value = override_value;
     end else begin
       begin_value = read_value;
@@ -182,16 +187,44 @@ module oec_enc_stamper
   // CARRIED NUMBERS, SELECT TO SCALE STAGE
   logic [2:0][31:0] carried_value;
   logic [2:0][7:0]  carried_session;
-  logic [2:0][31:0] snooped_value;
+  logic [1:0][31:0] snooped_value;
   logic [31:0]      decode_snooped;
 
   assign decode_snooped = snoop(decode_value, decode_session, update_valid, update_session, update_value,
                                 announce_valid, announce_session, announce_value);
 
   always_comb begin
-    for (int s = 0; s < 3; s++) begin
+    for (int s = 0; s < 2; s++) begin
       snooped_value[s] = snoop(carried_value[s], carried_session[s], update_valid, update_session,
                                update_value, announce_valid, announce_session, announce_value);
+    end
+  end
+
+  // The last stage is snooped with session compares made a cycle early, so that only the
+  // values reach the out stage's merge.
+  logic [7:0] out_session_next;
+  logic       update_hits_out;
+  logic       announce_hits_out;
+
+  assign out_session_next = hold ? carried_session[2] : carried_session[1];
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      update_hits_out <= 1'b0;
+      announce_hits_out <= 1'b0;
+    end else begin
+      update_hits_out <= register_write && register_session == out_session_next;
+      announce_hits_out <= broadcast_valid && broadcast_session == out_session_next;
+    end
+  end
+
+  always_comb begin
+    if (update_hits_out) begin
+      sequence_number = update_value;
+    end else if (announce_hits_out) begin
+      sequence_number = announce_value;
+    end else begin
+      sequence_number = carried_value[2];
     end
   end
 
@@ -204,10 +237,10 @@ module oec_enc_stamper
       carried_value[2] <= snooped_value[1];
       carried_session[2] <= carried_session[1];
     end else begin
-      carried_value <= snooped_value;
+      carried_value[0] <= snooped_value[0];
+      carried_value[1] <= snooped_value[1];
+      carried_value[2] <= sequence_number;
     end
   end
-
-  assign sequence_number = snooped_value[2];
 
 endmodule

@@ -11,6 +11,7 @@ module oec_encoder
   input  logic [31:0]  in_keep,
   input  logic         in_last,
   input  logic [7:0]   in_user,
+  input  logic         upstream_valid,
   output logic         out_valid,
   input  logic         out_ready,
   output logic [255:0] out_data,
@@ -102,6 +103,7 @@ module oec_encoder
   logic       header_wanted;
   logic       sequence_live;
   logic       sequence_wanted;
+  logic       start_coming;
   logic       deferred_valid;
 
   oec_enc_access u_access (
@@ -120,6 +122,7 @@ module oec_encoder
     .header_wanted      (header_wanted),
     .sequence_live      (sequence_live),
     .sequence_wanted    (sequence_wanted),
+    .start_coming       (start_coming),
     .deferred_valid     (deferred_valid),
     .program_data       (program_data),
     .header_data        (header_data),
@@ -142,7 +145,6 @@ module oec_encoder
   logic                    engine_sequence_read;
   logic [6:0]              engine_sequence_address;
   logic                    start_issue;
-  logic [7:0]              start_session;
   logic                    message_begin;
   logic [7:0]              message_session;
   logic                    hold;
@@ -172,6 +174,7 @@ module oec_encoder
   logic [8*TAIL_KEEP-1:0]  source_tail;
   logic [5:0]              source_count;
   logic                    extra_pass;
+  logic                    fetch_blocked;
 
   oec_enc_sequencer u_sequencer (
     .clk                 (clk),
@@ -183,6 +186,7 @@ module oec_encoder
     .in_keep             (in_keep),
     .in_last             (in_last),
     .in_user             (in_user),
+    .upstream_valid      (upstream_valid),
     .program_read        (engine_program_read),
     .program_address     (engine_program_address),
     .program_data        (program_data),
@@ -202,8 +206,8 @@ module oec_encoder
     .header_wanted       (header_wanted),
     .sequence_live       (sequence_live),
     .sequence_wanted     (sequence_wanted),
+    .start_coming        (start_coming),
     .start_issue         (start_issue),
-    .start_session       (start_session),
     .message_begin       (message_begin),
     .message_session     (message_session),
     .hold                (hold),
@@ -234,6 +238,7 @@ module oec_encoder
     .source_tail         (source_tail),
     .source_count        (source_count),
     .extra_pass          (extra_pass),
+    .fetch_blocked       (fetch_blocked),
     .insert_valid        (insert_valid),
     .insert_index        (insert_index),
     .insert_entry        (insert_entry)
@@ -364,7 +369,6 @@ module oec_encoder
     .clk               (clk),
     .rst               (rst),
     .start_issue       (start_issue),
-    .start_session     (start_session),
     .message_begin     (message_begin),
     .message_session   (message_session),
     .sequence_data     (sequence_data),
@@ -437,7 +441,7 @@ module oec_encoder
     if (rst) begin
       stall_cycle <= 1'b0;
     end else begin
-      stall_cycle <= extra_pass || steal;
+      stall_cycle <= extra_pass || steal || fetch_blocked;
     end
   end
 

@@ -174,9 +174,21 @@ module oec_price_scaler (
   end
 
   // STAGE 2: FINAL ADD
+  // The upper half is added for both carries from the lower half, so the carry chain is half
+  // as long.
+  localparam int LOW = WIDTH / 2;
+
+  logic [LOW:0]         low_sum;
+  logic [WIDTH-LOW-1:0] high_sum;
+  logic [WIDTH-LOW-1:0] high_sum_carry;
+
+  assign low_sum = (LOW + 1)'(partial_sum[LOW-1:0]) + (LOW + 1)'(partial_carry[LOW-1:0]);
+  assign high_sum = partial_sum[WIDTH-1:LOW] + partial_carry[WIDTH-1:LOW];
+  assign high_sum_carry = partial_sum[WIDTH-1:LOW] + partial_carry[WIDTH-1:LOW] + 1'b1;
+
   always_ff @(posedge clk) begin
     if (enable) begin
-      product <= partial_sum + partial_carry;
+      product <= {low_sum[LOW] ? high_sum_carry : high_sum, low_sum[LOW-1:0]};
       overflow <= partial_overflow;
     end
   end

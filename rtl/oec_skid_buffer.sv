@@ -73,30 +73,38 @@ module oec_skid_buffer (
   end
 
   // QUEUE STATE
-  logic [1:0] prefetch_valid;
-  beat_t      first_entry;                // head of the queue
-  beat_t      second_entry;
-  logic       read_valid;                 // RAM read issued at the last edge
+  // Every beat of the port register is written to the RAM. The read pointer stops at the oldest
+  // beat that has not left the RAM queue, and skips a beat that went straight to the prefetch
+  // stage or the engine, so such a beat is never read back.
+  logic [1:0] prefetch_count;
+  logic       prefetch_head;              // entry that holds the oldest prefetched beat
+  logic       read_valid;                 // RAM read counted at the last edge
   side_t      read_side;
   logic [6:0] write_pointer;
   logic [6:0] read_pointer;
   logic [6:0] occupancy;                  // port register, prefetch, read in flight and RAM
+  logic [6:0] occupancy_left;             // after the engine's take
   side_t      side_store [RAM_DEPTH];
+  beat_t      entry [2];
 
+  logic         ram_empty;
   logic [255:0] ram_read_data;
   beat_t        ram_beat;
 
+  assign ram_empty = write_pointer == read_pointer;
   assign ram_beat.side = read_side;
   assign ram_beat.data = ram_read_data;
 
   // OUTPUT
   beat_t head;
+  logic  prefetch_valid;
   logic  take;
   logic  take_head;
   logic  bypass;
 
-  assign head = prefetch_valid[0] ? first_entry : port_beat;
-  assign out_valid = prefetch_valid[0] || port_valid;
+  assign prefetch_valid = prefetch_count != 2'd0;
+  assign head = prefetch_valid ? entry[prefetch_head] : port_beat;
+  assign out_valid = prefetch_valid || port_valid;
   assign out_data = head.data;
   assign out_last = head.side.last;
   assign out_user = head.side.user;
@@ -108,76 +116,54 @@ module oec_skid_buffer (
   end
 
   assign take = out_valid && out_ready;
-  assign take_head = take && prefetch_valid[0];
-  assign bypass = take && !prefetch_valid[0];
+  assign take_head = take && prefetch_valid;
+  assign bypass = take && !prefetch_valid;
 
   // ROUTING
-  logic       ram_empty;
-  logic [1:0] kept;                       // prefetch entries left after this edge
+  // Only the counts, the read pointer and the prefetch loads depend on the engine's ready.
+  logic [1:0] kept;                       // prefetch entries left after this edge, landing read included
+  logic       direct;                     // port beat leaves the RAM queue at once
   logic       port_to_prefetch;
-  logic       port_to_ram;
   logic       issue_read;
-  logic [1:0] filled;
-  logic       load_first;
-  logic       load_second;
+  logic       tail;
+  logic [1:0] load;
 
-  assign ram_empty = write_pointer == read_pointer;
-
-  assign kept = 2'(prefetch_valid[0]) + 2'(prefetch_valid[1]) - 2'(take_head) + 2'(read_valid);
-
-  // port beat destination
-  assign port_to_prefetch = port_valid && !bypass && ram_empty && kept < 2'd2;
-  assign port_to_ram = port_valid && !bypass && !port_to_prefetch;
-
-  // read ahead
+  assign kept = prefetch_count - 2'(take_head) + 2'(read_valid);
+  assign occupancy_left = occupancy - 7'(take);
+  assign direct = port_valid && ram_empty && kept < 2'd2;
+  assign port_to_prefetch = direct && !bypass;
   assign issue_read = !ram_empty && kept < 2'd2;
 
-  // prefetch loads
-  assign filled = kept + 2'(port_to_prefetch);
-  assign load_first = filled != 2'd0 && (!prefetch_valid[0] || take_head);
-  assign load_second = filled == 2'd2 && (!prefetch_valid[1] || take_head);
-
-  // PREFETCH STAGE
-  logic  first_clk;
-  logic  second_clk;
-  beat_t first_source;
-  beat_t second_source;
-  logic  second_from_ram;
+  // A landing RAM beat is older than the port beat, so it takes the first free entry.
+  assign tail = prefetch_head ^ prefetch_count[0];
 
   always_comb begin
-    if (prefetch_valid[1]) begin
-      first_source = second_entry;
-    end else if (read_valid) begin
-      first_source = ram_beat;
-    end else begin
-      first_source = port_beat;
+    for (int e = 0; e < 2; e++) begin
+      if (tail == e[0]) begin
+        load[e] = read_valid || port_to_prefetch;
+      end else begin
+        load[e] = read_valid && port_to_prefetch;
+      end
     end
   end
 
-  // With the second entry empty and the head taken, a landing RAM word goes first and the port beat second.
-  assign second_from_ram = read_valid && !(take_head && !prefetch_valid[1]);
-  assign second_source = second_from_ram ? ram_beat : port_beat;
+  // PREFETCH STAGE
+  for (genvar e = 0; e < 2; e++) begin : g_entry
+    logic  entry_clk;
+    beat_t entry_beat;
 
-  oec_clock_gate u_first_gate (
-    .clk         (clk),
-    .enable      (load_first),
-    .test_enable (scan_en),
-    .gated_clk   (first_clk)
-  );
+    oec_clock_gate u_gate (
+      .clk         (clk),
+      .enable      (load[e]),
+      .test_enable (scan_en),
+      .gated_clk   (entry_clk)
+    );
 
-  oec_clock_gate u_second_gate (
-    .clk         (clk),
-    .enable      (load_second),
-    .test_enable (scan_en),
-    .gated_clk   (second_clk)
-  );
+    always_ff @(posedge entry_clk) begin
+      entry_beat <= (read_valid && tail == e[0]) ? ram_beat : port_beat;
+    end
 
-  always_ff @(posedge first_clk) begin
-    first_entry <= first_source;
-  end
-
-  always_ff @(posedge second_clk) begin
-    second_entry <= second_source;
+    assign entry[e] = entry_beat;
   end
 
   // CONTROL
@@ -185,26 +171,33 @@ module oec_skid_buffer (
     if (rst) begin
       port_ready <= 1'b0;
       port_valid <= 1'b0;
-      prefetch_valid <= 2'b00;
+      prefetch_count <= 2'd0;
+      prefetch_head <= 1'b0;
       read_valid <= 1'b0;
       write_pointer <= 7'd0;
       read_pointer <= 7'd0;
       occupancy <= 7'd0;
     end else begin
       port_valid <= port_take;
-      prefetch_valid[0] <= filled != 2'd0;
-      prefetch_valid[1] <= filled == 2'd2;
+      prefetch_count <= kept + 2'(port_to_prefetch);
+      prefetch_head <= prefetch_head ^ take_head;
       read_valid <= issue_read;
-      occupancy <= occupancy + 7'(port_take) - 7'(take);
 
-      // The ready flag ignores this cycle's take, so the engine's ready stays off the TREADY path.
-      port_ready <= occupancy + 7'(port_take) < 7'(CAPACITY);
+      // The port's take arrives late, so it only picks between sums formed beside it. The ready
+      // flag ignores this cycle's take, so the engine's ready stays off the TREADY path.
+      if (port_take) begin
+        occupancy <= occupancy_left + 7'd1;
+        port_ready <= occupancy < 7'(CAPACITY - 1);
+      end else begin
+        occupancy <= occupancy_left;
+        port_ready <= occupancy < 7'(CAPACITY);
+      end
 
-      if (port_to_ram) begin
+      if (port_valid) begin
         write_pointer <= write_pointer + 7'd1;
       end
 
-      if (issue_read) begin
+      if (issue_read || direct) begin
         read_pointer <= read_pointer + 7'd1;
       end
     end
@@ -217,7 +210,7 @@ module oec_skid_buffer (
 
     oec_clock_gate u_gate (
       .clk         (clk),
-      .enable      (port_to_ram && write_pointer[5:0] == 6'(e)),
+      .enable      (port_valid && write_pointer[5:0] == 6'(e)),
       .test_enable (scan_en),
       .gated_clk   (side_clk)
     );
@@ -229,8 +222,10 @@ module oec_skid_buffer (
     assign side_store[e] = side;
   end
 
+  // The RAM and the side fields are read at the read pointer whenever the queue holds a beat, and
+  // the engine's ready only decides whether that read is counted.
   always_ff @(posedge clk) begin
-    if (issue_read) begin
+    if (!ram_empty) begin
       read_side <= side_store[read_pointer[5:0]];
     end
   end
@@ -238,10 +233,10 @@ module oec_skid_buffer (
   // BEAT RAMS
   oec_sram_2p_64x64 u_ram0 (
     .clk           (clk),
-    .read_enable   (issue_read),
+    .read_enable   (!ram_empty),
     .read_address  (read_pointer[5:0]),
     .read_data     (ram_read_data[63:0]),
-    .write_enable  (port_to_ram),
+    .write_enable  (port_valid),
     .write_address (write_pointer[5:0]),
     .write_data    (port_beat.data[63:0]),
     .write_mask    ({64{1'b1}})
@@ -249,10 +244,10 @@ module oec_skid_buffer (
 
   oec_sram_2p_64x64 u_ram1 (
     .clk           (clk),
-    .read_enable   (issue_read),
+    .read_enable   (!ram_empty),
     .read_address  (read_pointer[5:0]),
     .read_data     (ram_read_data[127:64]),
-    .write_enable  (port_to_ram),
+    .write_enable  (port_valid),
     .write_address (write_pointer[5:0]),
     .write_data    (port_beat.data[127:64]),
     .write_mask    ({64{1'b1}})
@@ -260,10 +255,10 @@ module oec_skid_buffer (
 
   oec_sram_2p_64x64 u_ram2 (
     .clk           (clk),
-    .read_enable   (issue_read),
+    .read_enable   (!ram_empty),
     .read_address  (read_pointer[5:0]),
     .read_data     (ram_read_data[191:128]),
-    .write_enable  (port_to_ram),
+    .write_enable  (port_valid),
     .write_address (write_pointer[5:0]),
     .write_data    (port_beat.data[191:128]),
     .write_mask    ({64{1'b1}})
@@ -271,10 +266,10 @@ module oec_skid_buffer (
 
   oec_sram_2p_64x64 u_ram3 (
     .clk           (clk),
-    .read_enable   (issue_read),
+    .read_enable   (!ram_empty),
     .read_address  (read_pointer[5:0]),
     .read_data     (ram_read_data[255:192]),
-    .write_enable  (port_to_ram),
+    .write_enable  (port_valid),
     .write_address (write_pointer[5:0]),
     .write_data    (port_beat.data[255:192]),
     .write_mask    ({64{1'b1}})

@@ -31,3 +31,36 @@ model = ["rtl/macros/fakeregfile_128x64.sv"]
 [[macro]]
 name = "fakeregfile_64x64"
 model = ["rtl/macros/fakeregfile_64x64.sv"]
+
+# CROSSINGS
+[[crossing]]
+scheme = "synchroniser"
+from = ["rst_n", "reg_rst_n"]
+modes = ["func"]
+reason = "asynchronous reset pins, each through a two-flop synchronizer in every domain that uses it"
+
+[[crossing]]
+scheme = "other"
+from = ["rst_n", "reg_rst_n"]
+modes = ["shift"]
+reason = "scan_en selects the scan input of every synchronizer stage, so the reset pins reach no register while the tester shifts"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_reg_port/u_front/request_level*", "u_reg_port/u_access/ack_level*"]
+reason = "request and acknowledge levels of the four-phase register handshake, each through a two-flop synchronizer"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_reg_port/u_front/held_write*", "u_reg_port/u_front/held_address*", "u_reg_port/u_front/held_data*", "u_reg_port/u_access/read_word*"]
+reason = "held from the request until the next one and read only after the synchronized handshake level arrives"
+
+# SCAN
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "every flop is swapped for its scan twin after the floorplan and the chains are stitched in placement"
+
+[timing]
+max_delay_ns = 1.111
