@@ -77,7 +77,7 @@ address        name               access meaning
 0x0003         DEC_MESSAGES       R      host messages transferred
 0x0004         ENC_FAULTS         R      wire messages transferred with a non-zero status
 0x0005         DEC_FAULTS         R      host messages transferred with a non-zero status
-0x0006         ENC_STALLS         R      encoder stall cycles: passes after a beat's first, register steals, stamper bubbles
+0x0006         ENC_STALLS         R      encoder stall cycles: passes after a beat's first, register accesses that take a RAM port the engine needed, stamper bubbles
 0x0007         DEC_STALLS         R      decoder stall cycles: passes after a beat's first, register steals, descriptor reads
 0x1000-0x17FF  ENC_PROGRAM        RW     ``{template[5:0], word[2:0], operation[1:0]}``
 0x2000-0x27FF  DEC_PROGRAM        RW     the same, decode
@@ -148,7 +148,9 @@ at least three cycles of its own clock (of ``reg_clk`` for ``reg_rst_n``, which 
 faster ``clk`` too).
 
 Core reset alone (``rst_n``)
-  Every message in flight is discarded and the skid buffers are emptied. ``host_in_tready``,
+  Every message in flight is discarded and the skid buffers are emptied. The units inside enter
+  and leave reset one cycle after the ports, and the output TREADY inputs are masked meanwhile,
+  so nothing is committed in that cycle. ``host_in_tready``,
   ``wire_in_tready``, ``host_out_tvalid`` and ``wire_out_tvalid`` are low from the second
   ``clk`` edge after ``rst_n`` falls until after it rises. RAM contents are kept. A discarded
   message consumes no sequence number. An order-table insert already queued may be lost, and
