@@ -1,15 +1,13 @@
-// Decode byte-lane crossbar from the source window into 32 output lanes.
+// Decode window shifter and price byte select, ahead of the scatter register.
 module oec_dec_crossbar
   import oec_pkg::*;
 (
   input  logic [8*(TAIL_BYTES+64)-1:0] buffer,  // tail, current beat, next beat
   input  logic [3:0][5:0]  base,              // window start in the buffer, four copies
-  input  logic [31:0][5:0] lane_index,
-  input  logic [31:0]      lane_enable,
   input  logic [1:0][5:0]  price_index,
   input  logic [1:0]       price_enable,
-  output logic [255:0]     lanes,
-  output logic [1:0][31:0] mantissa
+  output logic [8*WINDOW_BYTES-1:0] window_bytes,
+  output logic [1:0][151:0] price_bytes      // 19 bytes from the price's byte rounded down to 16
 );
 
   localparam int BUFFER = TAIL_BYTES + 64;
@@ -40,30 +38,17 @@ module oec_dec_crossbar
 
     for (int k = 0; k < WINDOW; k++) begin
       window[k] = stage[0][k];
-    end
-  end
-
-  // OUTPUT LANES
-  always_comb begin
-    for (int p = 0; p < 32; p++) begin
-      logic [7:0] value;
-      value = 8'd0;
-      for (int k = 0; k < WINDOW; k++) begin
-        if (lane_index[p] == 6'(k)) begin
-          value = value | window[k];
-        end
-      end
-      lanes[8*p +: 8] = lane_enable[p] ? value : 8'd0;
+      window_bytes[8*k +: 8] = stage[0][k];
     end
   end
 
   // PRICE MANTISSAS
-  // Four bytes from the window at the field's byte, by a narrow shifter of its own.
+  // The narrow shifter of each price takes its two widest stages here. The scatter stage
+  // finishes the shift on the low four index bits, to keep the walk stage short.
   always_comb begin
     for (int s = 0; s < 2; s++) begin
-      logic [7:0]  narrow [7][SPAN];
-      logic [5:0]  index;
-      logic [31:0] bytes;
+      logic [7:0] narrow [4:6][SPAN];
+      logic [5:0] index;
 
       index = price_index[s];
 
@@ -71,7 +56,7 @@ module oec_dec_crossbar
         narrow[6][k] = k < WINDOW ? window[k] : 8'd0;
       end
 
-      for (int t = 5; t >= 0; t--) begin
+      for (int t = 5; t >= 4; t--) begin
         for (int k = 0; k < SPAN; k++) begin
           narrow[t][k] = 8'd0;
           if (k < 4 + (1 << t) - 1) begin
@@ -80,10 +65,9 @@ module oec_dec_crossbar
         end
       end
 
-      for (int b = 0; b < 4; b++) begin
-        bytes[8*b +: 8] = narrow[0][b];
+      for (int k = 0; k < 19; k++) begin
+        price_bytes[s][8*k +: 8] = price_enable[s] ? narrow[4][k] : 8'd0;
       end
-      mantissa[s] = price_enable[s] ? bytes : 32'd0;
     end
   end
 

@@ -30,6 +30,8 @@ module oec_dec_field
   logic [3:0]         source_length;
   logic               fits_a;
   logic               fits_b;
+  logic [5:0]         source_low;
+  logic [5:0]         offset_low;
 
   assign op = field_op_t'(operation);
   assign active = op.kind == OP_COPY || op.kind == OP_PRICE
@@ -58,10 +60,24 @@ module oec_dec_field
     window_b = active && !entry && !fits_a && fits_b;
     outside = active && !entry && !fits_a && !fits_b;
     source_end = last[6:0];
-    index = window_b ? source[5:0] - 6'd32 : source[5:0];
     target = first_byte[5:0];
-    delta = index - first_byte[5:0];
     reachable = first_byte >= -13'sd7 && first_byte <= 13'sd31;
+  end
+
+  // LOW BITS
+  // Window B moves the source by 32 bytes, which in six bits flips bit 5 alone, and the beat
+  // offset cancels in the delta. Both are formed from the operation beside the window checks.
+  always_comb begin
+    if (entry) begin
+      source_low = op.src[5:0];
+      offset_low = op.src[5:0] - op.dst[5:0];
+    end else begin
+      source_low = op.src[5:0] + 6'(TAIL) - {beat[0], 5'd0};
+      offset_low = op.src[5:0] + 6'(TAIL) - op.dst[5:0];
+    end
+
+    index = source_low ^ {window_b, 5'd0};
+    delta = offset_low ^ {window_b, 5'd0};
   end
 
 endmodule

@@ -1,5 +1,7 @@
 // Decode scatter and scale stages with the two price scalers.
-module oec_dec_scale (
+module oec_dec_scale
+  import oec_pkg::*;
+(
   input  logic              clk,
   input  logic              rst,
   input  logic              scan_en,
@@ -8,11 +10,14 @@ module oec_dec_scale (
   input  logic              emit,
   output logic              scatter_free,
   input  logic              emit_end,
-  input  logic [255:0]      emit_lanes,
+  input  logic [8*WINDOW_BYTES-1:0] emit_window,
+  input  logic [31:0][5:0]  emit_lane_index,
+  input  logic [31:0]       emit_lane_enable,
   input  logic [31:0]       emit_mask,
   input  logic [31:0][1:0]  emit_code,
   input  logic [1:0]        emit_price_valid,
-  input  logic [1:0][31:0]  emit_mantissa,
+  input  logic [1:0][151:0] emit_price_bytes, // from the price's byte rounded down to 16
+  input  logic [1:0][3:0]   emit_price_offset,
   input  logic [1:0][2:0]   emit_exponent,
   input  logic [1:0][1:0]   emit_size,
   input  logic [1:0][2:0]   emit_target,
@@ -62,7 +67,6 @@ module oec_dec_scale (
 
   typedef struct packed {
     logic             finish;                 // end-of-message marker
-    logic [255:0]     lanes;
     logic [31:0]      mask;
     logic [31:0][1:0] code;
     logic [1:0]       price_valid;
@@ -88,7 +92,6 @@ module oec_dec_scale (
 
   always_comb begin
     incoming.finish = emit_end;
-    incoming.lanes = emit_lanes;
     incoming.mask = emit_mask;
     incoming.code = emit_code;
     incoming.price_valid = emit_price_valid;
@@ -113,9 +116,14 @@ module oec_dec_scale (
   // SCATTER
   partial_t    scatter;
   logic        scatter_valid;
-  logic [1:0][31:0] mantissa;
+  logic [1:0][151:0] price_bytes;
+  logic [1:0][3:0]   price_offset;
+  logic [1:0][31:0]  mantissa;
   logic [1:0][2:0]  exponent;
   logic [1:0][1:0]  size;
+  logic [8*WINDOW_BYTES-1:0] window;
+  logic [31:0][5:0] lane_index;
+  logic [31:0]      lane_enable;
   logic        scatter_clk;
 
   assign scatter_free = !scatter_valid || advance;
@@ -129,14 +137,61 @@ module oec_dec_scale (
 
   always_ff @(posedge scatter_clk) begin
     scatter <= incoming;
-    mantissa <= emit_mantissa;
+    price_bytes <= emit_price_bytes;
+    price_offset <= emit_price_offset;
     exponent <= emit_exponent;
     size <= emit_size;
+    window <= emit_window;
+    lane_index <= emit_lane_index;
+    lane_enable <= emit_lane_enable;
+  end
+
+  // PRICE SHIFT
+  // The last four stages of each price's narrow shifter.
+  always_comb begin
+    for (int s = 0; s < 2; s++) begin
+      logic [7:0] narrow [0:4][19];
+
+      for (int k = 0; k < 19; k++) begin
+        narrow[4][k] = price_bytes[s][8*k +: 8];
+      end
+
+      for (int t = 3; t >= 0; t--) begin
+        for (int k = 0; k < 19; k++) begin
+          narrow[t][k] = 8'd0;
+          if (k < 4 + (1 << t) - 1) begin
+            narrow[t][k] = price_offset[s][t] ? narrow[t + 1][k + (1 << t)] : narrow[t + 1][k];
+          end
+        end
+      end
+
+      for (int b = 0; b < 4; b++) begin
+        mantissa[s][8*b +: 8] = narrow[0][b];
+      end
+    end
+  end
+
+  // LANE SELECT
+  logic [255:0] lanes;
+
+  always_comb begin
+    for (int p = 0; p < 32; p++) begin
+      logic [7:0] value;
+      value = 8'd0;
+      for (int k = 0; k < WINDOW_BYTES; k++) begin
+        if (lane_index[p] == 6'(k)) begin
+          value = value | window[8*k +: 8];
+        end
+      end
+      lanes[8*p +: 8] = lane_enable[p] ? value : 8'd0;
+    end
   end
 
   // SCALE 1 AND SCALE 2
   partial_t scale1;
   partial_t scale2;
+  logic [255:0] scale1_lanes;
+  logic [255:0] scale2_lanes;
   logic     scale1_valid;
   logic     scale2_valid;
   logic     scale1_clk;
@@ -158,10 +213,12 @@ module oec_dec_scale (
 
   always_ff @(posedge scale1_clk) begin
     scale1 <= scatter;
+    scale1_lanes <= lanes;
   end
 
   always_ff @(posedge scale2_clk) begin
     scale2 <= scale1;
+    scale2_lanes <= scale1_lanes;
   end
 
   always_ff @(posedge clk) begin
@@ -198,7 +255,7 @@ module oec_dec_scale (
   // CHECK STAGE SIDE
   assign scaled_valid = scale2_valid;
   assign scaled_end = scale2.finish;
-  assign scaled_lanes = scale2.lanes;
+  assign scaled_lanes = scale2_lanes;
   assign scaled_mask = scale2.mask;
   assign scaled_code = scale2.code;
   assign scaled_price_valid = scale2.price_valid;

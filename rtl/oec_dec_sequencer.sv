@@ -140,26 +140,19 @@ module oec_dec_sequencer
     end
   end
 
-  // CURRENT MESSAGE
-  logic              context_active;          // reads of this message remain
-  logic              context_fresh;           // header word 0 is on the RAM output
-  logic [5:0]        context_template;
-  logic              context_id_high;
-  logic [7:0]        context_session;
-  logic [3:0]        context_words;
-  logic [11:0]       context_length;
-  logic [7:0]        context_chain;
-  logic              context_group;
-  logic              context_unknown;
-  logic [3:0]        context_next_word;
-  logic [5:0]        context_next_beat;
-  descriptor_state_t context_descriptor;
-  logic [2:0]        context_entry_word;
-  logic [10:0]       context_offset;
-  logic              context_entry_done;
+  // HEADER PREFETCH
+  // Header word 0 is read one stage ahead of the program reads and registered before it steers
+  // them, because the header RAM output is too late to choose the next read in its own cycle.
+  logic        pending_valid;                 // header read, program reads not yet issued
+  logic        pending_landing;               // its header word 0 is on the RAM output
+  logic [5:0]  pending_template;
+  logic        pending_id_high;
+  logic [7:0]  pending_session;
+  logic [25:0] pending_header;
+  logic [25:0] landed_header;
 
-  // Header word 0 as the message uses it, straight from the RAM in the cycle after its read.
-  logic        header_valid;
+  assign landed_header = pending_landing ? header_data : pending_header;
+
   logic [11:0] header_length;
   logic [3:0]  header_words;
   logic [7:0]  header_chain;
@@ -172,11 +165,10 @@ module oec_dec_sequencer
   logic        fresh_unknown;
   logic        fresh_group;
 
-  assign header_valid = header_data[0];
-  assign header_length = header_data[12:1];
-  assign header_words = header_data[16:13];
-  assign header_chain = header_data[24:17];
-  assign header_group = header_data[25];
+  assign header_length = landed_header[12:1];
+  assign header_words = landed_header[16:13];
+  assign header_chain = landed_header[24:17];
+  assign header_group = landed_header[25];
   assign descriptor_offset = header_data[10:0];
   assign descriptor_entry_word = header_data[13:11];
 
@@ -195,43 +187,56 @@ module oec_dec_sequencer
     end
 
     fresh_last_keep = header_length[4:0] == 5'd0 ? 6'd32 : 6'(header_length[4:0]);
-    fresh_unknown = context_id_high || !header_valid;
+    fresh_unknown = pending_id_high || !landed_header[0];
     fresh_group = header_group && !fresh_unknown;
   end
+
+  // CURRENT MESSAGE
+  logic              context_active;          // reads of this message remain
+  logic [5:0]        context_template;
+  logic [7:0]        context_session;
+  logic [3:0]        context_words;
+  logic [11:0]       context_length;
+  logic [7:0]        context_chain;
+  logic              context_group;
+  logic              context_unknown;
+  logic [6:0]        context_beats;
+  logic [5:0]        context_last_keep;
+  logic [3:0]        context_next_word;
+  logic [5:0]        context_next_beat;
+  descriptor_state_t context_descriptor;
+  logic [2:0]        context_entry_word;
+  logic [10:0]       context_offset;
+  logic              context_entry_done;
 
   logic [3:0]  words;
   logic [11:0] length;
   logic [7:0]  chain;
-  logic       group;
-  logic       unknown;
-  logic [5:0] next_beat;
-  logic       descriptor_wanted;
-  logic       descriptor_ready;
-  logic [2:0] entry_word;
+  logic        group;
+  logic        unknown;
+  logic [5:0]  next_beat;
+  logic        descriptor_wanted;
+  logic        descriptor_ready;
+  logic        descriptor_landing;
+  logic [2:0]  entry_word;
+  logic        entry_ram0;                    // the entry read may use program RAM 0
+  logic        entry_ram1;
 
-  always_comb begin
-    if (context_fresh) begin
-      words = fresh_words;
-      length = header_length;
-      chain = header_chain;
-      group = fresh_group;
-      unknown = fresh_unknown;
-      next_beat = header_chain[0] ? 6'd0 : 6'd1;
-      descriptor_wanted = fresh_group;
-    end else begin
-      words = context_words;
-      length = context_length;
-      chain = context_chain;
-      group = context_group;
-      unknown = context_unknown;
-      next_beat = context_next_beat;
-      descriptor_wanted = context_descriptor == DESCRIPTOR_WANTED;
-    end
+  assign words = context_words;
+  assign length = context_length;
+  assign chain = context_chain;
+  assign group = context_group;
+  assign unknown = context_unknown;
+  assign next_beat = context_next_beat;
+  assign descriptor_wanted = context_descriptor == DESCRIPTOR_WANTED;
 
-    descriptor_ready = context_descriptor == DESCRIPTOR_READ
-                       || context_descriptor == DESCRIPTOR_KNOWN;
-    entry_word = context_descriptor == DESCRIPTOR_READ ? descriptor_entry_word : context_entry_word;
-  end
+  // While the descriptor is still on the header RAM output, the entry word is read from both
+  // program RAMs, so the RAM output steers only the read addresses and not the port choice.
+  assign descriptor_landing = context_descriptor == DESCRIPTOR_READ;
+  assign descriptor_ready = descriptor_landing || context_descriptor == DESCRIPTOR_KNOWN;
+  assign entry_word = descriptor_landing ? descriptor_entry_word : context_entry_word;
+  assign entry_ram0 = descriptor_landing || !context_entry_word[0];
+  assign entry_ram1 = descriptor_landing || context_entry_word[0];
 
   // ITEM QUEUE CREDITS
   logic [2:0] item_count;
@@ -246,6 +251,8 @@ module oec_dec_sequencer
   logic entry_read;
   logic done_after;
   logic first_read;
+  logic header_wanted;
+  logic header_read;
   logic [3:0] word_after;
   logic [2:0] reads;
   logic       words_left;                     // a word of the fixed part remains to be read
@@ -272,7 +279,7 @@ module oec_dec_sequencer
     entry_wanted = context_active && group && !unknown && !context_entry_done && descriptor_ready
                    && !words_left;
     entry_read = entry_wanted
-                 && !(entry_word[0] ? block_program1 : block_program0)
+                 && !(entry_ram0 && block_program0) && !(entry_ram1 && block_program1)
                  && item_reserved < 3'(ITEMS);
 
     word_after = context_next_word + 4'(word_read);
@@ -281,38 +288,41 @@ module oec_dec_sequencer
                      && (!group || context_entry_done || entry_read));
 
     // The next message's first reads share the edge with the last reads of this one when the
-    // ports allow: header word 0 and program word 0 from RAM 0, and its sequence number.
-    first_read = candidate_valid && done_after && !descriptor_read
-                 && !block_header && !block_program0 && !block_sequence && expect_space
-                 && !(word_read && !word_ram) && !(entry_read && !entry_word[0])
+    // ports allow: program word 0 from RAM 0 and its sequence number.
+    first_read = pending_valid && done_after
+                 && !block_program0 && !block_sequence && expect_space
+                 && !(word_read && !word_ram) && !(entry_read && entry_ram0)
                  && item_reserved + 3'(word_read || entry_read) < 3'(ITEMS);
+
+    header_wanted = candidate_valid && (!pending_valid || first_read);
+    header_read = header_wanted && !descriptor_read && !block_header;
 
     reads = 3'(word_read) + 3'(entry_read) + 3'(first_read);
   end
 
   // The descriptor read delays the next message's header read by one cycle.
-  assign stall = (descriptor_read && candidate_valid)
-                 || (candidate_valid && done_after
-                     && (block_header || block_program0 || block_sequence))
+  assign stall = (header_wanted && (descriptor_read || block_header))
+                 || (pending_valid && done_after && (block_program0 || block_sequence))
                  || (word_wanted && (word_ram ? block_program1 : block_program0))
                  || (descriptor_wanted && context_active && !unknown && block_header)
-                 || (entry_wanted && (entry_word[0] ? block_program1 : block_program0));
+                 || (entry_wanted && entry_ram0 && block_program0)
+                 || (entry_wanted && entry_ram1 && block_program1);
 
   // RAM ADDRESSES
   always_comb begin
-    header_enable = first_read || descriptor_read;
-    header_address = first_read ? {candidate_template, 1'b0} : {context_template, 1'b1};
+    header_enable = header_read || descriptor_read;
+    header_address = descriptor_read ? {context_template, 1'b1} : {candidate_template, 1'b0};
 
-    program0_enable = first_read || (word_read && !word_ram) || (entry_read && !entry_word[0]);
+    program0_enable = first_read || (word_read && !word_ram) || (entry_read && entry_ram0);
     if (first_read) begin
-      program0_address = {candidate_template, 2'd0};
+      program0_address = {pending_template, 2'd0};
     end else if (word_read && !word_ram) begin
       program0_address = {context_template, context_next_word[2:1]};
     end else begin
       program0_address = {context_template, entry_word[2:1]};
     end
 
-    program1_enable = (word_read && word_ram) || (entry_read && entry_word[0]);
+    program1_enable = (word_read && word_ram) || (entry_read && entry_ram1);
     if (word_read && word_ram) begin
       program1_address = {context_template, context_next_word[2:1]};
     end else begin
@@ -320,7 +330,7 @@ module oec_dec_sequencer
     end
 
     sequence_enable = first_read;
-    sequence_session = candidate_session;
+    sequence_session = pending_session;
   end
 
   // READS IN FLIGHT
@@ -363,19 +373,18 @@ module oec_dec_sequencer
     flight_info <= issue_info;
   end
 
-  // Program word 0 takes its header fields from the header RAM output as it lands.
   item_info_t first_info;
 
   always_comb begin
     first_info.group = 1'b0;
-    first_info.unknown = fresh_unknown;
+    first_info.unknown = context_unknown;
     first_info.beat = 6'd0;
-    first_info.words_end = fresh_unknown || fresh_words == 4'd1
-                           || (!header_chain[0] && fresh_beats == 7'd1);
-    first_info.beat_end = first_info.words_end || !header_chain[0];
-    first_info.beats = fresh_unknown ? 7'd1 : fresh_beats;
-    first_info.last_keep = fresh_last_keep;
-    first_info.has_group = fresh_group;
+    first_info.words_end = context_unknown || context_words == 4'd1
+                           || (!context_chain[0] && context_beats == 7'd1);
+    first_info.beat_end = first_info.words_end || !context_chain[0];
+    first_info.beats = context_unknown ? 7'd1 : context_beats;
+    first_info.last_keep = context_last_keep;
+    first_info.has_group = context_group;
     first_info.session = context_session;
     first_info.header = 12'd0;
   end
@@ -384,28 +393,21 @@ module oec_dec_sequencer
   always_ff @(posedge clk) begin
     if (rst) begin
       context_active <= 1'b0;
-      context_fresh <= 1'b0;
       context_descriptor <= DESCRIPTOR_NONE;
       context_entry_done <= 1'b0;
       context_next_word <= 4'd0;
     end else if (first_read) begin
       context_active <= 1'b1;
-      context_fresh <= 1'b1;
-      context_descriptor <= DESCRIPTOR_NONE;
+      context_descriptor <= fresh_group ? DESCRIPTOR_WANTED : DESCRIPTOR_NONE;
       context_entry_done <= 1'b0;
       context_next_word <= 4'd1;
     end else begin
       context_active <= !done_after;
-      context_fresh <= 1'b0;
       context_next_word <= word_after;
       context_entry_done <= context_entry_done || entry_read;
 
       if (descriptor_read) begin
         context_descriptor <= DESCRIPTOR_READ;
-      end else if (context_fresh && fresh_group) begin
-        context_descriptor <= DESCRIPTOR_WANTED;
-      end else if (context_fresh) begin
-        context_descriptor <= DESCRIPTOR_NONE;
       end else if (context_descriptor == DESCRIPTOR_READ) begin
         context_descriptor <= DESCRIPTOR_KNOWN;
       end
@@ -414,23 +416,21 @@ module oec_dec_sequencer
 
   always_ff @(posedge clk) begin
     if (first_read) begin
-      context_template <= candidate_template;
-      context_id_high <= candidate_id_high;
-      context_session <= candidate_session;
-    end
-
-    if (context_fresh && !first_read) begin
+      context_template <= pending_template;
+      context_session <= pending_session;
       context_words <= fresh_words;
       context_length <= header_length;
       context_chain <= header_chain;
       context_group <= fresh_group;
       context_unknown <= fresh_unknown;
+      context_beats <= fresh_beats;
+      context_last_keep <= fresh_last_keep;
     end
 
-    if (word_read) begin
+    if (first_read) begin
+      context_next_beat <= header_chain[0] ? 6'd0 : 6'd1;
+    end else if (word_read) begin
       context_next_beat <= next_beat + 6'(!chain[context_next_word[2:0]]);
-    end else if (context_fresh) begin
-      context_next_beat <= next_beat;
     end
 
     if (context_descriptor == DESCRIPTOR_READ) begin
@@ -439,12 +439,35 @@ module oec_dec_sequencer
     end
   end
 
+  // PENDING MESSAGE
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      pending_valid <= 1'b0;
+      pending_landing <= 1'b0;
+    end else begin
+      pending_valid <= header_read || (pending_valid && !first_read);
+      pending_landing <= header_read;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (header_read) begin
+      pending_template <= candidate_template;
+      pending_id_high <= candidate_id_high;
+      pending_session <= candidate_session;
+    end
+
+    if (pending_landing) begin
+      pending_header <= header_data[25:0];
+    end
+  end
+
   // MESSAGE QUEUE
   logic queue_push;
   logic queue_pop;
 
-  assign queue_push = arrival && !(bypass && first_read);
-  assign queue_pop = first_read && !bypass;
+  assign queue_push = arrival && !(bypass && header_read);
+  assign queue_pop = header_read && !bypass;
 
   always_ff @(posedge clk) begin
     if (queue_push) begin
@@ -459,7 +482,7 @@ module oec_dec_sequencer
       offered_read <= 1'b0;
     end else if (accept && in_first) begin
       offered_read <= 1'b0;
-    end else if (bypass && first_read) begin
+    end else if (bypass && header_read) begin
       offered_read <= 1'b1;
     end
   end
@@ -556,21 +579,15 @@ module oec_dec_sequencer
   end
 
   // ITEM QUEUE
-  field_t [3:0] item_store [ITEMS];
   logic [1:0]   store_write;
   logic [1:0]   store_read;
   logic [1:0]   writes;
 
-  // A group entry word is offered to the walk straight from the RAM when nothing older waits,
-  // so the first entry can follow the last fixed beat without a gap. It is still written to the
-  // queue, and popping it then empties that slot in the same edge.
-  logic bypass_group;
-
-  assign bypass_group = item_count == 3'd0 && flight_other && flight_info.group;
   assign writes = 2'(flight_other) + 2'(flight_first);
 
   // Items of the current message land ahead of the next message's word 0 read at the same edge.
-  item_info_t info_landing [ITEMS];           // each slot's content after this edge
+  item_info_t   info_landing [ITEMS];         // each slot's content after this edge
+  field_t [3:0] fields_landing [ITEMS];
 
   for (genvar i = 0; i < ITEMS; i++) begin : g_item
     logic         take_other;
@@ -594,8 +611,8 @@ module oec_dec_sequencer
       info <= take_other ? flight_info : first_info;
     end
 
-    assign item_store[i] = fields;
     assign info_landing[i] = take_other ? flight_info : (take_first ? first_info : info);
+    assign fields_landing[i] = take_other ? other_fields : (take_first ? first_fields : fields);
   end
 
   always_ff @(posedge clk) begin
@@ -614,34 +631,39 @@ module oec_dec_sequencer
     end
   end
 
-  // The head item's control fields sit in a register of their own, loaded with the slot that
-  // will be the head after this edge, so the walk's decisions start from flops. An entry word
-  // issued into an empty queue becomes the head as the bypass. Both outcomes of the walk's pop
-  // are prepared, and the pop only picks one.
+  // The head item sits in a register of its own, loaded with the slot that will be the head
+  // after this edge, so the walk's decisions and lane selects start from flops. Both outcomes
+  // of the walk's pop are prepared, and the pop only picks one.
   item_info_t   head_info;
   logic         head_valid;
-  item_info_t   head_kept;
-  item_info_t   head_popped;
   field_t [3:0] head_fields;
+  item_info_t   kept_info;
+  item_info_t   popped_info;
+  field_t [3:0] kept_fields;
+  field_t [3:0] popped_fields;
   logic [2:0]   count_landed;                 // items held after this edge's writes
 
   assign count_landed = item_count + 3'(writes);
-  assign head_kept = count_landed == 3'd0 ? issue_info : info_landing[store_read];
-  assign head_popped = count_landed == 3'd1 ? issue_info : info_landing[store_read + 2'd1];
+  assign kept_info = info_landing[store_read];
+  assign popped_info = info_landing[store_read + 2'd1];
+  assign kept_fields = fields_landing[store_read];
+  assign popped_fields = fields_landing[store_read + 2'd1];
 
   always_ff @(posedge clk) begin
     if (rst) begin
       head_valid <= 1'b0;
     end else if (item_pop) begin
-      head_valid <= count_landed != 3'd1 || entry_read;
+      head_valid <= count_landed > 3'd1;
     end else begin
-      head_valid <= count_landed != 3'd0 || entry_read;
+      head_valid <= count_landed != 3'd0;
     end
-
-    head_info <= item_pop ? head_popped : head_kept;
   end
 
-  assign head_fields = bypass_group ? entry_fields : item_store[store_read];
+  always_ff @(posedge clk) begin
+    head_info <= item_pop ? popped_info : kept_info;
+    head_fields <= item_pop ? popped_fields : kept_fields;
+  end
+
   assign item_valid = head_valid;
   assign item_group = head_info.group;
   assign item_unknown = head_info.unknown;

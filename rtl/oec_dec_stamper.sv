@@ -41,6 +41,8 @@ module oec_dec_stamper (
 
   // RAM WRITES SEEN BY WAITING NUMBERS
   logic        head_write;
+  logic [7:0]  head_session;                  // oldest number waiting for its write-back
+  logic [31:0] head_value;
   logic        snoop;
   logic [7:0]  snoop_session;
   logic [31:0] snoop_value;
@@ -58,15 +60,30 @@ module oec_dec_stamper (
   logic [7:0]        landing_session;
   logic [31:0]       landing_value;
   logic              expect_pop;
+  logic [EXPECT-1:0] expect_hit;              // the write of this edge updates the entry
+
+  // The session compares use the register session and the head session directly, so the late
+  // port grant only picks a result.
+  always_comb begin
+    for (int i = 0; i < EXPECT; i++) begin
+      expect_hit[i] = register_write ? expect_session[i] == register_session
+                                     : head_write && expect_session[i] == head_session;
+    end
+  end
 
   // A read and a write of one word at the same edge return the old word, so the write of the
   // read edge is applied to the landing number as well as the write of this edge.
+  logic landing_hit;
+
+  assign landing_hit = register_write ? register_session == landing_session
+                                      : head_write && head_session == landing_session;
+
   always_comb begin
     landing_value = landing_session[0] ? read_data[63:32] : read_data[31:0];
     if (snoop_last && snoop_last_session == landing_session) begin
       landing_value = snoop_last_value;
     end
-    if (snoop && snoop_session == landing_session) begin
+    if (landing_hit) begin
       landing_value = snoop_value;
     end
   end
@@ -101,7 +118,7 @@ module oec_dec_stamper (
       if (read_landing && expect_write == 3'(i)) begin
         expect_session[i] <= landing_session;
         expect_value[i] <= landing_value;
-      end else if (snoop && expect_session[i] == snoop_session) begin
+      end else if (expect_hit[i]) begin
         expect_value[i] <= snoop_value;
       end
     end
@@ -155,17 +172,28 @@ module oec_dec_stamper (
   assign gap = check_seq && (check_high || !equal);
 
   // HEAD WRITE-BACK
-  logic head_ready;
+  // The oldest entry's session, number and flags sit in registers of their own, loaded with the
+  // entry that will be the oldest after this edge, so the write port request starts from flops.
+  logic               head_ready;
+  logic               head_committed;
+  logic               head_cancelled;
+  logic [PENDING-1:0] cancelled_next;
+  logic [PENDING-1:0] committed_next;
+  logic [2:0]         read_next;
+  logic [7:0]         session_kept;
+  logic [7:0]         session_popped;
+  logic [31:0]        value_kept;
+  logic [31:0]        value_popped;
 
-  assign head_ready = pending_count != 4'd0 && pending_committed[pending_read];
-  assign use_write = head_ready && !pending_cancelled[pending_read];
+  assign head_ready = pending_count != 4'd0 && head_committed;
+  assign use_write = head_ready && !head_cancelled;
   assign head_write = use_write && !block_write;
-  assign pending_pop = head_ready && (pending_cancelled[pending_read] || !block_write);
+  assign pending_pop = head_ready && (head_cancelled || !block_write);
 
   always_comb begin
     snoop = register_write || head_write;
-    snoop_session = register_write ? register_session : pending_session[pending_read];
-    snoop_value = register_write ? register_value : pending_value[pending_read];
+    snoop_session = register_write ? register_session : head_session;
+    snoop_value = register_write ? register_value : head_value;
   end
 
   always_ff @(posedge clk) begin
@@ -187,6 +215,8 @@ module oec_dec_stamper (
       pending_count <= 4'd0;
       pending_cancelled <= '0;
       pending_committed <= '0;
+      head_cancelled <= 1'b0;
+      head_committed <= 1'b0;
     end else begin
       commit_seen <= commit;
 
@@ -201,21 +231,58 @@ module oec_dec_stamper (
       end
       pending_count <= pending_count + 4'(pending_push) - 4'(pending_pop);
 
-      // A register write cancels every older write-back of its session, the one entering now too.
-      for (int i = 0; i < PENDING; i++) begin
-        if (pending_push && pending_write == 3'(i)) begin
-          pending_cancelled[i] <= register_write && register_session == check_session;
-          pending_committed[i] <= 1'b0;
-        end else begin
-          if (register_write && pending_session[i] == register_session) begin
-            pending_cancelled[i] <= 1'b1;
-          end
-          if (commit_seen && pending_commit == 3'(i)) begin
-            pending_committed[i] <= 1'b1;
-          end
+      pending_cancelled <= cancelled_next;
+      pending_committed <= committed_next;
+      head_cancelled <= cancelled_next[read_next];
+      head_committed <= committed_next[read_next];
+    end
+  end
+
+  // A register write cancels every older write-back of its session, the one entering now too.
+  always_comb begin
+    for (int i = 0; i < PENDING; i++) begin
+      cancelled_next[i] = pending_cancelled[i];
+      committed_next[i] = pending_committed[i];
+      if (pending_push && pending_write == 3'(i)) begin
+        cancelled_next[i] = register_write && register_session == check_session;
+        committed_next[i] = 1'b0;
+      end else begin
+        if (register_write && pending_session[i] == register_session) begin
+          cancelled_next[i] = 1'b1;
+        end
+        if (commit_seen && pending_commit == 3'(i)) begin
+          committed_next[i] = 1'b1;
         end
       end
     end
+  end
+
+  // Both outcomes of the pop are prepared, and the pop only picks one.
+  assign read_next = pending_read + 3'(pending_pop);
+
+  always_comb begin
+    logic [2:0] read_after;
+
+    read_after = pending_read + 3'd1;
+    session_kept = pending_session[pending_read];
+    value_kept = pending_value[pending_read];
+    session_popped = pending_session[read_after];
+    value_popped = pending_value[read_after];
+
+    if (pending_push && pending_write == pending_read) begin
+      session_kept = check_session;
+      value_kept = received_next;
+    end
+
+    if (pending_push && pending_write == read_after) begin
+      session_popped = check_session;
+      value_popped = received_next;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    head_session <= pending_pop ? session_popped : session_kept;
+    head_value <= pending_pop ? value_popped : value_kept;
   end
 
   always_ff @(posedge clk) begin

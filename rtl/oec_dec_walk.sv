@@ -45,11 +45,14 @@ module oec_dec_walk
   input  logic              scatter_free,
   output logic              emit,
   output logic              emit_end,
-  output logic [255:0]      emit_lanes,
+  output logic [8*WINDOW_BYTES-1:0] emit_window,
+  output logic [31:0][5:0]  emit_lane_index,
+  output logic [31:0]       emit_lane_enable,
   output logic [31:0]       emit_mask,
   output logic [31:0][1:0]  emit_code,
   output logic [1:0]        emit_price_valid,
-  output logic [1:0][31:0]  emit_mantissa,
+  output logic [1:0][151:0] emit_price_bytes, // from the price's byte rounded down to 16
+  output logic [1:0][3:0]   emit_price_offset,
   output logic [1:0][2:0]   emit_exponent,
   output logic [1:0][1:0]   emit_size,
   output logic [1:0][2:0]   emit_target,
@@ -71,7 +74,7 @@ module oec_dec_walk
   output logic              stall
 );
 
-  localparam int DEPTH = 3;
+  localparam int DEPTH = 4;
   localparam int TAIL = TAIL_BYTES;
   localparam int BUFFER = TAIL_BYTES + 64;
   localparam logic [1:0] MODE_FIXED = 2'd0;
@@ -104,14 +107,14 @@ module oec_dec_walk
   logic [1:0]       queue_write;
   logic [1:0]       queue_read;
   logic [1:0]       queue_after;
-  logic [1:0]       queue_count;
+  logic [2:0]       queue_count;
   logic [1:0]       queue_pops;
   logic             accept;
   logic [5:0]       in_count;
   logic             shift;                    // the next beat becomes the current beat
   logic             skip;                     // the next beat is dropped and the one after it taken
 
-  assign in_ready = !rst && queue_count != 2'(DEPTH);
+  assign in_ready = !rst && queue_count != 3'(DEPTH);
   assign accept = in_valid && in_ready;
 
   always_comb begin
@@ -164,14 +167,14 @@ module oec_dec_walk
   logic         queued_valid;
   logic         queued_first;
 
-  assign queued_valid = queue_count != 2'd0;
+  assign queued_valid = queue_count != 3'd0;
   assign queued_first = queue_first[queue_read];
   assign head_load = !head_valid || shift || skip;
 
   always_comb begin
     if (!head_load || !queued_valid) begin
       queue_pops = 2'd0;
-    end else if (skip && queue_count != 2'd1) begin
+    end else if (skip && queue_count != 3'd1) begin
       queue_pops = 2'd2;
     end else begin
       queue_pops = 2'd1;
@@ -196,7 +199,7 @@ module oec_dec_walk
     if (rst) begin
       queue_write <= 2'd0;
       queue_read <= 2'd0;
-      queue_count <= 2'd0;
+      queue_count <= 3'd0;
       head_valid <= 1'b0;
       in_first <= 1'b1;
     end else begin
@@ -211,10 +214,10 @@ module oec_dec_walk
         queue_read <= queue_after;
       end
 
-      queue_count <= queue_count + 2'(accept) - queue_pops;
+      queue_count <= queue_count + 3'(accept) - 3'(queue_pops);
 
       if (head_load) begin
-        head_valid <= skip ? queue_count >= 2'd2 : queued_valid;
+        head_valid <= skip ? queue_count >= 3'd2 : queued_valid;
       end
     end
   end
@@ -471,6 +474,9 @@ module oec_dec_walk
   logic        header_past_next;
   logic [5:0]  remaining_next;
   logic [5:0]  base_next;
+  logic [7:0]  entry_end_next;
+  logic [7:0]  next_end_kept;                 // entry end after an advance, without a shift
+  logic [7:0]  next_end_shifted;
   logic        load_word;
   logic        load_entry;
   emit_kind_t  emit_kind;
@@ -480,7 +486,7 @@ module oec_dec_walk
   logic [3:0] op_zero;
   logic       reads_b;
   logic       word_waits;
-  logic [7:0] entry_end;
+  logic [7:0] entry_end;                      // base0 plus the block length, kept in a register
   logic       entry_beyond;
   logic       entry_past_end;
   logic       entry_waits;
@@ -498,7 +504,6 @@ module oec_dec_walk
   assign word_waits = reads_b && beat_offset == 2'd0 && !current_last && !next_same;
   assign group_bad = header_past || entry_size == 16'd0 || entry_size > 16'd32
                      || entry_count > 16'd63;
-  assign entry_end = 8'(base0) + 8'(entry_size[5:0]);
   assign entry_beyond = base0 >= 6'(TAIL + 32);
   assign entry_past_end = (current_last && entry_end > 8'(TAIL) + 8'(current_keep))
                           || (next_same && head_last && entry_end > 8'(TAIL + 32) + 8'(head_keep));
@@ -526,6 +531,17 @@ module oec_dec_walk
   assign header_size = header_bytes[15:0];
   assign header_count = header_bytes[31:16];
   assign first_base = header_index + 7'd4;
+
+  // ENTRY END AHEAD
+  // The end of the next entry is formed from registers beside the step logic, because base0
+  // plus the block length feeds every walk decision and is too slow to add in the same cycle.
+  logic [7:0] first_end_kept;
+  logic [7:0] first_end_shifted;
+
+  assign first_end_kept = 8'(6'(first_base)) + 8'(header_size[5:0]);
+  assign first_end_shifted = 8'(6'(first_base - 7'd32)) + 8'(header_size[5:0]);
+  assign next_end_kept = 8'(entry_end[5:0]) + 8'(entry_size[5:0]);
+  assign next_end_shifted = 8'(6'(entry_end[6:0] - 7'd32)) + 8'(entry_size[5:0]);
 
   // NEXT STEP
   always_comb begin
@@ -573,6 +589,7 @@ module oec_dec_walk
     header_bad = 1'b0;
     header_shift = 1'b0;
     next_entry = 7'd0;
+    entry_end_next = entry_end;
     beat_after = 6'd0;
 
     // current item
@@ -624,6 +641,7 @@ module oec_dec_walk
           end else if (next_same) begin
             shift = 1'b1;
             base_next = base0 - 6'd32;
+            entry_end_next = entry_end - 8'd32;
           end
         end else if (entry_past_end) begin
           emit_kind = EMIT_MARKER;
@@ -671,15 +689,17 @@ module oec_dec_walk
         finish_message = 1'b1;
       end else begin
         remaining_next = remaining - 6'd1;
-        next_entry = 7'(base0) + 7'(entry_size[5:0]);
+        next_entry = entry_end[6:0];
         cycle_next = 2'd0;
         beat_first_next = 1'b1;
 
         if (next_entry >= 7'(TAIL + 32) && next_same) begin
           shift = 1'b1;
           base_next = 6'(next_entry - 7'd32);
+          entry_end_next = next_end_shifted;
         end else begin
           base_next = 6'(next_entry);
+          entry_end_next = next_end_kept;
         end
       end
     end
@@ -765,8 +785,10 @@ module oec_dec_walk
         if (first_base >= 7'(TAIL + 32) && next_same && !header_bad) begin
           shift = 1'b1;
           base_next = 6'(first_base - 7'd32);
+          entry_end_next = first_end_shifted;
         end else begin
           base_next = 6'(first_base);
+          entry_end_next = first_end_kept;
         end
       end else if (header_shift) begin
         shift = 1'b1;
@@ -861,6 +883,7 @@ module oec_dec_walk
       remaining <= 6'd0;
       base0 <= 6'd0;
       base1_inverted <= 6'h3F;
+      entry_end <= 8'd0;
     end else begin
       state <= state_next;
       cycle <= cycle_next;
@@ -876,6 +899,7 @@ module oec_dec_walk
       remaining <= remaining_next;
       base0 <= base_next;
       base1_inverted <= ~base_next;
+      entry_end <= entry_end_next;
 
       if (new_message) begin
         message_beats <= item_beats;
@@ -933,13 +957,17 @@ module oec_dec_walk
   oec_dec_crossbar u_crossbar (
     .buffer       (buffer),
     .base         ({~base3_inverted, base2, ~base1_inverted, base0}),
-    .lane_index   (lane_index),
-    .lane_enable  (lane_enable),
     .price_index  (slot_index),
     .price_enable (slot_enable),
-    .lanes        (emit_lanes),
-    .mantissa     (emit_mantissa)
+    .window_bytes (emit_window),
+    .price_bytes  (emit_price_bytes)
   );
+
+  // The lane select itself runs after the scatter register.
+  assign emit_lane_index = lane_index;
+  assign emit_lane_enable = lane_enable;
+  assign emit_price_offset[0] = slot_index[0][3:0];
+  assign emit_price_offset[1] = slot_index[1][3:0];
 
   // SEQUENCE AND ORDER FIELDS
   // Both lie in the first wire beat, which is the current beat while beat 0 is walked.

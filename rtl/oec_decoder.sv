@@ -248,11 +248,14 @@ module oec_decoder
   logic              scatter_free;
   logic              emit;
   logic              emit_end;
-  logic [255:0]      emit_lanes;
+  logic [8*WINDOW_BYTES-1:0] emit_window;
+  logic [31:0][5:0]  emit_lane_index;
+  logic [31:0]       emit_lane_enable;
   logic [31:0]       emit_mask;
   logic [31:0][1:0]  emit_code;
   logic [1:0]        emit_price_valid;
-  logic [1:0][31:0]  emit_mantissa;
+  logic [1:0][151:0] emit_price_bytes;
+  logic [1:0][3:0]   emit_price_offset;
   logic [1:0][2:0]   emit_exponent;
   logic [1:0][1:0]   emit_size;
   logic [1:0][2:0]   emit_target;
@@ -311,11 +314,14 @@ module oec_decoder
     .scatter_free     (scatter_free),
     .emit             (emit),
     .emit_end         (emit_end),
-    .emit_lanes       (emit_lanes),
+    .emit_window      (emit_window),
+    .emit_lane_index  (emit_lane_index),
+    .emit_lane_enable (emit_lane_enable),
     .emit_mask        (emit_mask),
     .emit_code        (emit_code),
     .emit_price_valid (emit_price_valid),
-    .emit_mantissa    (emit_mantissa),
+    .emit_price_bytes (emit_price_bytes),
+    .emit_price_offset (emit_price_offset),
     .emit_exponent    (emit_exponent),
     .emit_size        (emit_size),
     .emit_target      (emit_target),
@@ -371,11 +377,14 @@ module oec_decoder
     .emit               (emit),
     .scatter_free       (scatter_free),
     .emit_end           (emit_end),
-    .emit_lanes         (emit_lanes),
+    .emit_window        (emit_window),
+    .emit_lane_index    (emit_lane_index),
+    .emit_lane_enable   (emit_lane_enable),
     .emit_mask          (emit_mask),
     .emit_code          (emit_code),
     .emit_price_valid   (emit_price_valid),
-    .emit_mantissa      (emit_mantissa),
+    .emit_price_bytes   (emit_price_bytes),
+    .emit_price_offset  (emit_price_offset),
     .emit_exponent      (emit_exponent),
     .emit_size          (emit_size),
     .emit_target        (emit_target),
