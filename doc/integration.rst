@@ -2,8 +2,8 @@
 Cheviot-OEC integration notes
 ===============================
 
-Cheviot-OEC is one flat hard block for the NIC, with a core of 279.72 um by 174.96 um, about 52,000
-standard cells and 20 SRAM macros. It runs at 900 MHz at SS (0.63 V, 100 C). It uses every metal
+Cheviot-OEC is one flat hard block for the NIC, with a die of 325.728 um by 204.930 um (a core of
+321.408 um by 200.610 um), about 121,000 standard cells and 20 SRAM macros. It runs at 900 MHz at SS (0.63 V, 100 C). It uses every metal
 layer from M1 to M9 inside its outline, with signals on M1 to M7 and power on M8 and M9, so the NIC
 routes nothing over it. The LEF gives the outline and every pin.
 
@@ -94,17 +94,15 @@ plan states under Memories.
 Power
 =====
 
-The block has one supply pair, VDD and VSS, at 0.7 V nominal. Its current, about 157 mA on each rail
-at the typical corner, is estimated in the design plan under IR drop until the power run on the
-final netlist replaces it.
+The block has one supply pair, VDD and VSS, at 0.7 V nominal. Its power, about 127 mW at SS
+(0.63 V), or 200 mA on each rail, is estimated in the design plan under IR drop until the power run
+on the final netlist replaces it.
 
-The NIC feeds each rail from bumps with 16 um pads at a 50 um pitch, VDD and VSS rows alternating
-25 um apart. The pad positions from the core origin are given in the design plan under Power grid,
-and the block's M9 straps lie under every pad of their net. A shift of the bump grid by up to 5 um
-either way is tolerated. Any other grid needs a new IR run.
+The NIC feeds each rail from bumps with 16 um pads at a 50 um pitch. The block's supply pins are its
+M9 straps, given in the design plan under Power grid.
 
-We model each pad as a source point on the M9 strap under it, and hold the static drop from those
-points to every cell and macro to 3% of the supply on each rail. The drop in the bumps, the package
+The static analysis feeds the M9 straps from that bump grid, and we hold the drop from the bumps to
+every cell and macro to 3% of the supply on each rail. The drop in the bumps, the package
 and any NIC wiring ahead of them adds to it and comes out of the NIC's own share.
 
 Scan

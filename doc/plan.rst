@@ -5,7 +5,7 @@ Cheviot-OEC design plan
 Cheviot-OEC is the binary order-entry codec of the trading NIC. It encodes host orders into the
 exchange's binary template messages and decodes the exchange's responses for all order
 sessions. It is one flat block in ASAP7, closed at 900 MHz at the slow corner (SS, 0.63 V,
-100 C), with about 52,000 standard-cell instances and 20 SRAM macros. After sign-off it is
+100 C), with about 121,000 standard-cell instances and 20 SRAM macros. After sign-off it is
 carried through the late kit update by an ECO on the signed-off database.
 
 The ports, registers and the outcome of every request that can meet another on one resource are
@@ -311,7 +311,15 @@ n+5    scale     scaler final add and overflow
 n+6    out       prices, sequence number, TKEEP and TLAST merged into the ``wire_out`` register
 ====== ========= =======================================================================
 
-The first wire beat is transferred at edge ``n+7`` with the sink ready: seven cycles.
+The first wire beat is transferred at edge ``n+7`` with the sink ready, seven cycles after the
+first host beat.
+
+The encoder keeps a three-slot source queue between the skid buffer and its fetch stage. The
+queue takes a beat whenever a slot is free, so the encoder decides its accept from registers and
+no engine logic lies on the path of ``in_ready`` (run 02c). A first beat keeps its slot through the
+cycle its message starts, so a one-beat message holds two slots and the third takes the next beat.
+A first beat that finds the queue empty still reaches the fetch stage at edge ``n+1``, as the table
+gives.
 
 Encode latency cap
 ------------------
@@ -338,22 +346,427 @@ message during whose latency the wire sink stayed ready and whose template keeps
 Decode
 ------
 
+Edge ``m`` transfers the first wire beat. Header word 0 is read one stage ahead of the program
+word, because the header RAM's output comes too late to choose the next read in its own cycle.
+A first beat therefore spends one cycle more before its decode stage than it does in
+the encoder.
+
 ====== ========= =======================================================================
 edge   stage     work
 ====== ========= =======================================================================
 m      in        wire beat into the port register
-m+1    fetch     header, program word, sequence number addresses
-m+2    decode    operations and header registered
-m+3    walk      window offset: fixed beats, or the group walk
-m+4    scatter   crossbar output
-m+5    scale 1   scaler partial products
-m+6    scale 2   scaler final add
-m+7    check     sequence check, order-table address
-m+8    lookup    order-table read
-m+9    restore   entry merged into host beat 0
-m+10   out       ``host_out`` register
+m+1    header    header word 0 address into the header RAM
+m+2    fetch     header word 0 registered, program word and sequence number addresses
+m+3    decode    operations registered
+m+4    walk      window offset: fixed beats, or the group walk
+m+5    scatter   shifted window, lane selects and price bytes registered
+m+6    scale 1   lane byte select, last price-shift stages, scaler partial products
+m+7    scale 2   scaler final add
+m+8    check     sequence check, order-table address
+m+9    lookup    order-table read
+m+10   restore   entry merged into host beat 0
+m+11   out       ``host_out`` register
 ====== ========= =======================================================================
+
+The first host beat is transferred at edge ``m+12`` with the sink ready.
+
+The walk stage keeps its source beats in a four-deep queue, filled from the skid buffer while the
+sequencer reads the templates. The beat after the current one stands in a register of its own, so
+the window is read from flops only. The scatter register holds the shifted window and each lane's
+byte index, and the lane byte select and the last four stages of each price's byte shifter run
+in the next cycle, ahead of the scale 1 register.
 
 The walk stage holds the group loop. A narrow extractor beside the crossbar reads ``BL`` and
 ``N`` at the group header, a 16-bit adder forms the next window offset, and the offset register
 is copied four times, each copy driving the selects of eight lanes.
+
+Memories
+========
+
+The block holds 20 macros of four kinds from the kit. Logic reaches each one only through its
+wrapper (``oec_sram_256x128``, ``oec_sram_128x64``, ``oec_sram_2p_128x64`` or
+``oec_sram_2p_64x64``), and every macro clock pin, both of them on a two-port macro, is tied to
+``clk``.
+
+=================== ==================== ===== ========== ==================================================
+memory              macro                count words      organisation
+=================== ==================== ===== ========== ==================================================
+field programs      fakeram_256x128      4     256 x 128  two per engine, eight words for each of 64 templates
+template headers    fakeram7_128x64      2     128 x 64   one per engine, two words for each template
+sequence numbers    fakeregfile_128x64   2     128 x 64   one per engine, two sessions in each word
+order table         fakeram_256x128      4     256 x 128  shared by both engines, one bank in each macro
+input skid buffers  fakeregfile_64x64    8     64 x 64    four per engine, one 256-bit beat at each address
+=================== ==================== ===== ========== ==================================================
+
+A single-port macro serves one read or one write in a cycle. A two-port macro serves one read and
+one write, and a read of the address being written returns the old word, so the logic above it
+forwards the new one. Every macro keeps its contents through both resets.
+
+Word layouts
+------------
+
+The header words, field operations and order-table entries keep the formats given under Templates
+and Order table. The other memories are laid out as follows.
+
+================== ====================================== ============================================
+memory             address                                word
+================== ====================================== ============================================
+field programs     RAM ``w mod 2``, row ``{t, w[2:1]}``   word ``w`` of template ``t``, operation ``n``
+                                                          in bits ``32*n+31:32*n``
+template headers   ``{t, h}``                             header word ``h`` of template ``t``
+sequence numbers   ``session[7:1]``                       bits 31:0 for an even session and 63:32 for
+                                                          an odd one, chosen by the write mask
+input skid buffers slot 0 to 63, the same in all four     RAM ``q`` holds ``tdata[64*q+63:64*q]`` of
+                                                          the beat in that slot
+================== ====================================== ============================================
+
+The field program row ``{t, w[2:1]}`` is ``4*t + w/2``, as the register port addresses it.
+
+The skid buffer is a ring of 64 slots. The 15 bits of each slot that are kept in flops (session 8,
+last flag 1, byte count 6) come to 960 flops per engine. Because of the bypass and the prefetch
+stage, no RAM read lies on the path of a first beat.
+
+Clocks and resets
+=================
+
+Core clock
+----------
+
+``clk`` enters at the southwest corner, where the NIC's clock spine ends. The placed block is
+timed with ideal clocks (runs 02a to 02d), so the tree below is the plan for the clock-tree and
+routing stage, not a result. We will build it in three levels.
+
+* A trunk on M6 and M7, with double width and double spacing, runs about 260 um from the pin to
+  the core centre (160 um east and 100 um north).
+* An H-tree runs from the centre to four taps. Each tap is placed in free rows at the centroid of
+  its region's sinks, because the geometric quadrant centres fall on or next to macros.
+* Clock-tree synthesis builds the leaf trees below each tap.
+
+The sinks are the 17,906 flops of the scan stage, the clock gates, and 30 macro clock pins (one on
+each single-port macro and two on each two-port macro). The macro pins join the register tree at
+the leaves instead of a tree of their own, so that a RAM's clock stays within the skew of the
+registers that feed it and take its data.
+
+=================== ============ =========
+figure at SS        aim          limit
+=================== ============ =========
+insertion delay     300 ps       350 ps
+skew                60 ps        80 ps
+=================== ============ =========
+
+SLVT buffers may be used on the trunk and are counted with the rest. Wide data registers that load
+under an enable are gated through ``oec_clock_gate`` (ICGx1), which clock-tree synthesis treats as
+part of the leaf level. Valid and control flops are not gated.
+
+Register port clock
+-------------------
+
+``reg_clk`` enters at the north edge with the register port and drives a small tree of its own for
+the port's ``reg_clk`` flops. It is 10 ns in both modes and asynchronous to ``clk`` in ``func``.
+
+Every crossing between the two clocks is either a single bit through ``oec_sync`` or a word held
+stable while the handshake is in flight.
+
+* ``reg_req`` passes a synchronizer into ``clk``, and the acknowledge one back into ``reg_clk``.
+* Address, write data and read data are held for the whole handshake.
+* ``reg_rst_n`` passes a synchronizer into ``clk`` for the core side of the handshake.
+
+A held word is sampled no earlier than two capturing edges after its request flag changes, so each
+crossing path gets ``set_max_delay -ignore_clock_latency`` of one period of the capturing clock
+(1.111 ns into ``clk`` and 10 ns into ``reg_clk``), with its hold check removed.
+
+Resets
+------
+
+``rst_n`` enters beside ``clk`` and ``reg_rst_n`` beside ``reg_clk``. Each passes an ``oec_sync`` in
+its own domain, and every flop that needs a reset then uses the synchronized active-high reset
+synchronously, because ASAP7's scan flops have no asynchronous reset. ``reg_rst_n`` also passes a
+second ``oec_sync`` clocked by ``clk``, which alone resets the core side of the register handshake.
+
+The synchronized core reset feeds one ``oec_reset_register`` for each of six units (the two skid
+buffers, the two engines, the order table and the register port), and each unit takes its reset
+from its own copy. A single reset flop driving every flop failed timing in run 02a, and the copies
+turn the reset into six ordinary one-cycle paths, each buffered by synthesis and placement within
+its unit. The asynchronous path from the ``rst_n`` pin to the first synchronizer flop gets the same
+kind of bound as the crossings above.
+
+Note that the synchronized reset also gates the four TREADY and TVALID outputs, so that they fall
+at the second ``clk`` edge of a core reset. These are therefore output paths, held to the host and
+wire output budgets given under Stage budgets.
+
+Scan
+====
+
+The scan stage swaps every flop for its muxed-D scan twin (DFFHQNx1 to x3 become SDFHx1 to x3). It
+swapped 17,906 flops. Their ``SE`` pins are joined to ``scan_en``, and every ``SI`` pin hangs on one
+tie cell until the chains are stitched. The chains below are therefore the plan for the clock-tree
+and routing stage, not a result.
+
+* The flops are stitched into 16 chains whose lengths differ by at most 5%. With 17,906 flops a
+  chain holds about 1,120, so one load takes about 1,120 shift cycles, 11.2 us at 100 MHz.
+* Chains 0 to 7 take the south half, and their ``scan_in`` and ``scan_out`` pins stand on the south
+  edge. Chains 8 to 15 take the north half, with their pins on the north edge. The order-table logic
+  and the register port go to whichever half balances the counts.
+* Each chain is ordered by placement. Its hops have no logic between them and are fixed for hold at
+  the fast corner.
+* The ``reg_clk`` flops lead chain 8. A lockup latch (DLLx1) clocked by ``reg_clk`` follows them,
+  ahead of the chain's first ``clk`` flop. It holds the last ``reg_clk`` bit for half a period, so
+  the two trees may differ by up to 5 ns in shift. DLL cells are on the flow's don't-use list, so
+  the latch will be placed by hand like the scan twins.
+* No chain ends on a synchronizer's first stage, so that no output pin is driven by a flop that may
+  be metastable.
+* The test enable of every clock gate is ``scan_en``, so every gated register shifts.
+
+In ``shift`` the tester drives ``clk`` and ``reg_clk`` from one source, in phase, and the shift
+constraints time them as one clock. ``scan_en`` enters on the south edge and reaches every scan
+flop and clock gate through a buffer tree. It is timed only in ``shift`` and held low by case
+analysis in ``func``.
+
+Floorplan
+=========
+
+The core is 321.408 um wide and 200.610 um tall (5,952 sites by 743 rows), and the die adds a
+2.16 um margin on each side for 325.728 um by 204.930 um, as derived under Sizes and margins. The
+south half holds the encoder, which flows west to east from ``host_in`` to ``wire_out``. The north
+half holds the decoder, which flows east to west from ``wire_in`` to ``host_out``. Each memory stands
+against the outer edge of its half, beside the unit that uses it, with its pins toward that unit.
+
+Macros
+------
+
+The macros' signal pins all lie on one long side, on M4, and the macros block only M1 to M4, so M5
+and above route over them. Pins facing west mean orientation R0, and pins facing east mean MY. A
+group of macros starts at a fraction of the core width and its members follow each other with the
+gaps given. The x ranges below are the placed ones, in die coordinates.
+
+=========================== ======= ================= =================== ===================================
+macros                      half    x (um)            edge                pins
+=========================== ======= ================= =================== ===================================
+``host_in`` skid, 4 x 64x64 south   5.40 to 58.85     south, two pairs    RAMs 0 and 2 east, 1 and 3 west
+order table banks 0 and 1   south   68.69 to 114.14   south, a pair       bank 0 east, bank 1 west
+encode programs 0 and 1     south   118.15 to 163.60  south, a pair       program 0 east, program 1 west
+encode header               south   177.66 to 194.38  south               east, toward the crossbar
+encode sequence             south   268.92 to 277.28  south               west
+order table banks 2 and 3   north   13.72 to 59.16    north, a pair       bank 2 east, bank 3 west
+decode sequence             north   159.62 to 167.98  north               west
+decode header               north   177.66 to 194.38  north               east
+decode programs 0 and 1     north   203.04 to 248.49  north, a pair       program 0 east, program 1 west
+``wire_in`` skid, 4 x 64x64 north   259.31 to 312.76  north, two pairs    RAMs 0 and 2 east, 1 and 3 west
+=========================== ======= ================= =================== ===================================
+
+The south macros stand on the core's south edge (y = 2.16 um). The north macros stand in the top
+row that holds them whole, so each ends within 0.24 um of the core's north edge (y = 202.77 um).
+
+The two tall macros of a pair face each other across a 12 um channel. The channel holds their
+address, data and hold buffers, opens toward the centre line, and has rows of its own that need
+their own taps. The skid RAMs form two facing pairs across 8 um channels, with 4 um between the
+pairs, and the bank pair and the program pair of the south half stand 4 um apart. Cells keep a 2 um
+halo from every macro edge.
+
+The tall macros of the south half lie between x = 68.69 and 163.60 um, and those of the north half
+between 13.72 and 59.16 um and between 203.04 and 248.49 um, so no x range holds a tall macro in
+both halves. The two header RAMs share an x range, but each is 21.6 um tall.
+
+Unit placement
+--------------
+
+* Every port register sits against its pin. The skid RAMs stand next to their input registers, and
+  the stamper next to the ``wire_out`` registers.
+* The encoder's sequencer stands at the open end of the program pair's channel, and its crossbar and
+  scalers east of it, so the first beat crosses the core over seven stages.
+* The order-table control stands near x = 64 um on the centre line, between the two bank pairs,
+  with the insert buffer on the encoder side and the lookup on the decoder side.
+* The decoder's walk stage keeps four copies of the window offset register, each placed at the
+  centroid of the eight lanes whose selects it drives.
+* The register port sits at the north edge centre, beside its pins.
+
+Placement is free within these guides. No fences or region constraints are set.
+
+Pins
+----
+
+Pins on the west and east edges use M4, and pins on the north and south edges use M5. Each stream
+takes 46% of the die height, from 2% to 48% of the edge for the south half and from 52% to 98% for
+the north half, so its 299 or 307 pins stand 0.31 to 0.32 um apart, about one in every six or seven
+M4 tracks. Each stream's pins are in bit order, so that every port register faces its pin.
+
+======= ================================================================ ====== ==================
+edge    pins                                                             count  span (um)
+======= ================================================================ ====== ==================
+west    ``host_in_*`` in the south half, ``host_out_*`` in the north     606    4.1 to 200.8
+east    ``wire_out_*`` in the south half, ``wire_in_*`` in the north     606    4.1 to 200.8
+north   ``reg_*`` (with ``reg_clk`` and ``reg_rst_n``) at the centre     85     130.3 to 195.4
+north   ``scan_in[15:8]`` and ``scan_out[15:8]``                         16     211.7 to 309.4
+south   ``clk`` and ``rst_n`` at the southwest corner                    2      1.6 to 4.9
+south   ``scan_en``, ``scan_in[7:0]`` and ``scan_out[7:0]``              17     32.6 to 293.2
+======= ================================================================ ====== ==================
+
+Power grid
+==========
+
+Rails run on M1 and M2, straps on M5 and M6, and a mesh of M7, M8 and M9. The grid's supply pins are
+on M9. Each row of the table places a VDD strap and a VSS strap side by side, once in each pitch.
+
+====== ============ =========== ============ ============ =======================================
+layer  direction    width (um)  spacing (um) pitch (um)   connection
+====== ============ =========== ============ ============ =======================================
+M1, M2 horizontal   0.018                    0.54         rails on the row edges, to M5
+M5     vertical     0.12        0.072        2.7          to M6, and to the macros' M4 pins
+M6     horizontal   0.288       0.096        5.4          to M7
+M7     vertical     0.544       0.544        21.6         to M8
+M8     horizontal   1.6         1.6          21.6         to M9
+M9     vertical     1.6         1.6          21.6         supply pins
+====== ============ =========== ============ ============ =======================================
+
+The M5 straps stand twice as dense as those of M6, so that the short rows in the channels between
+macros still cross a strap of each net and their rails do not float. M6 and M8 both run east to
+west, so the sparse M7 straps join them. The cut pitch of the M6 to M7 and M8 to M9 vias is set by
+hand, because the default via arrays there break the cut spacing rule. Over each macro the grid
+connects the macro's M4 supply pins to M5, with a 2 um halo.
+
+Sizes and margins
+=================
+
+Cells
+-----
+
+The plan's first estimate was about 52,000 cells in 8,100 um2 (11,000 scan flops at 0.3645 um2 and
+41,000 other cells at 0.10 um2), which gave a core of 279.72 um by 174.96 um. The first synthesis
+(run 01) found about 115,000 cells at a 32-byte window. The estimate left out the per-lane state
+that merges a beat's passes in the encoder's crossbar, the window buffer and the 32 lane
+multiplexers of the decoder's walk, and the per-lane bookkeeping elsewhere, and it counted about
+11,000 flops against the 16,228 found.
+
+The floorplan now reads the netlist of the timing fixes of run 02 and sizes the core from it.
+
+================== ================= ==================
+figure             first estimate    as built
+================== ================= ==================
+standard cells     52,000            120,775
+flops              11,000            17,906
+cell area (um2)    8,100             15,264.7
+macro area (um2)   14,393            14,392.6
+core (um)          279.72 x 174.96   321.408 x 200.610
+================== ================= ==================
+
+The cell count is the floorplan's instance count less the 20 macros, before taps and end caps, and
+the flops are those of the scan stage. The cell area is taken before the scan swap, which enlarges
+each flop by the scan multiplexer.
+
+Macro areas
+-----------
+
+=================== ================ ============ ===== ============ ========
+macro               size (um)        area (um2)   count total (um2)  mW each
+=================== ================ ============ ===== ============ ========
+fakeram_256x128     16.72 x 84.00    1,404.48     8     11,235.84    4
+fakeram7_128x64     16.72 x 21.60    361.15       2     722.30       2
+fakeregfile_128x64  8.36 x 33.60     280.90       2     561.79       2
+fakeregfile_64x64   8.36 x 28.00     234.08       8     1,872.64     2
+total                                             20    14,392.58    56
+=================== ================ ============ ===== ============ ========
+
+The powers are the figures assumed for the macros, not taken from the kit.
+
+Core
+----
+
+At 46% utilization the core needs (15,264.7 + 14,392.6) / 0.46 = 64,472 um2. At 1.6:1 the height is
+the square root of 64,472 / 1.6, 200.74 um, which rounds to 743 rows of 0.27 um, 200.610 um. The
+width is then 64,472 / 200.610 = 321.38 um, which rounds to 5,952 sites of 0.054 um, 321.408 um. The
+core is 64,478 um2 at a utilization of 0.460. Outside the macros 50,085 um2 remain for 15,265 um2 of
+cells, an average density of 30%, against 23% in the first estimate.
+
+Tall macros
+-----------
+
+A 256x128 macro is 84.0 um tall, 42% of the 200.61 um core height. With its 2 um halo it leaves
+114.6 um of its column, 57% of the height, for cells and horizontal routes. The south tall macros
+end at y = 86.16 um and the north ones start at 118.53 um, 32.4 um apart. Had both halves put a tall
+macro in one x range, that column would keep only 28.4 um between the halos, which is why the tall
+macros of the two halves do not share an x range.
+
+A face-to-face pair is 16.72 + 12 + 16.72 = 45.44 um wide. The bank pair and the program pair of
+the south half with 4 um between them take 94.9 um, from 68.69 to 163.60 um. The encoder header
+follows after 14 um, at 177.66 um. The north bank pair leaves 11.6 um of core west of it for the
+``host_out`` registers and their buffers. The decoder's program pair and header take 70.8 um from
+177.66 to 248.49 um, with the sequence RAM 9.7 um west of them.
+
+Stage budgets
+-------------
+
+Within each cycle the budget at SS is the period less the setup uncertainty (33 ps), the ECO margin
+(30 ps), the capture setup and the launch delay, with the logic and wire delay derated by 5%. An
+SDFHx1 at 20 ps slew and 2.9 fF has 73 ps clock to output and 25 ps setup, and we count its launch
+as 77 ps with the derate. A RAM has 218 ps clock to output and 50 ps setup in the kit's view, which
+is typical only, so the constraints derate it by 10% and we count 240 ps. The RAM rows are
+therefore estimates until views at SS exist.
+
+=================== =================================================== ================
+stage               derivation (ps)                                     logic and wire
+=================== =================================================== ================
+flop to flop        (1,111 - 33 - 30 - 25 - 77) / 1.05                  901 ps
+RAM to flop         (1,111 - 33 - 30 - 25 - 240) / 1.05                 746 ps
+flop to RAM         (1,111 - 33 - 30 - 50 - 77) / 1.05                  877 ps
+``host_in`` pin     (1,111 - 500 - 33 - 30 - 25) / 1.05                 498 ps
+``wire_in`` pin     (1,111 - 556 - 33 - 30 - 25) / 1.05                 445 ps
+``host_out`` pin    (1,111 - 500 - 33 - 30 - 77) / 1.05                 449 ps
+``wire_out`` pin    (1,111 - 556 - 33 - 30 - 77) / 1.05                 395 ps
+=================== =================================================== ================
+
+The port budgets count from the mean clock arrival at the port registers, so the insertion delay
+does not reduce them. With each port register next to its pin, a port path needs only a small part
+of them. The RAM read stages are the tightest. The longest wire of the fetch stage carries the
+session about 270 um from the ``host_in`` registers to the encoder's sequence RAM at x = 269 um.
+
+Kit update margins
+------------------
+
+The update raises wire capacitance by 15% on M1 to M5 and by 8% on M6 and M7, with resistance
+unchanged. A path slows by about 0.15 of the delay spent charging its M1 to M5 wires, plus 0.08 of
+that spent on M6 and M7. The 30 ps setup margin therefore covers 200 ps of such delay on M1 to M5
+(0.15 x 200 = 30), or 375 ps on M6 and M7. Only the crossbar select nets are expected to come near
+these figures, so we route their long spans on M6 and M7.
+
+For hold, the update slows data paths, which helps. It can also move the skew between a launch and a
+capture leaf by 0.15 of the difference in their wire delay, and the 10 ps hold margin covers a
+difference of about 67 ps.
+
+The ECO may change at most 5% of the instances beyond the withdrawn ones it replaces, about 6,000 of
+121,000. Flops stay LVT, so the withdrawal of SLVT flops touches none. Of the 26 AOI and OAI cells with
+four or more inputs that lose their smallest drive in each Vt, 20 exist in no other drive. All 26 are
+xp33 or xp5 cells, which the flow's don't-use list excludes, so no instance needs a remap. The x1
+XOR2 and XNOR2 are not on that list.
+
+SLVT share
+----------
+
+SLVT cells are used only in repair and on the clock trunk, and synthesis maps no logic to them (run
+02d). We hold them to 20% of instances at sign-off, against the limit of 25%. The 5 points between
+aim and limit are the ECO's 5%, so the share stays within the limit even if every cell that the ECO
+changes became SLVT. The flops, 15% of the instances, are never SLVT.
+
+IR drop
+-------
+
+The limit is 3% of the supply on each rail, 18.9 mV at 0.63 V. The figures below are an estimate.
+They come from OpenROAD's static analysis of the placed block at SS, before the clock tree and
+routing. The analysis takes its currents from ``report_power`` with the tool's default switching
+activity and the kit's typical-only SRAM power, and it feeds each rail from bumps of 16 um at a
+50 um pitch. The kit gives M8 and M9 no resistance, so the flow sets 8.4 and 8.9 mohm per square
+from the extraction rules.
+
+The analysis puts the block at 127 mW.
+
+========================= ========== ========== ==========
+figure                    VDD        VSS        limit
+========================= ========== ========== ==========
+worst drop (mV)           19.4       16.6       18.9
+worst drop (%)            3.07       2.64       3
+average drop (mV)         2.2        2.0
+========================= ========== ========== ==========
+
+The macros take 75 mW of the 127 mW in this analysis, against the 56 mW assumed above, and the
+clock tree is not yet in it. The VDD figure is over the limit by 0.5 mV, so the grid or the macro
+currents must be revisited before sign-off. A run with activity from simulation and SS views of the
+macros will replace these figures.
