@@ -101,16 +101,15 @@ First review
        OAI cells of four or more inputs that exist in one drive only (AOI222xp33, OAI211xp5,
        OAI221xp5 and others) are withdrawn outright.
      - medium
-     - Flops stay LVT. The ECO remaps the withdrawn single-drive cells. Not in the design plan or
-       the interface specification. The physical part of the plan states it under Kit update
-       margins and SLVT share.
+     - Flops stay LVT, and synthesis maps logic to LVT alone, so SLVT comes only with repair. The
+       ECO remaps the withdrawn single-drive cells. Design plan, Kit update margins and SLVT share.
      - The project's count of SLVT cells and flop Vt on every run (script not written yet). The
        ECO's count of withdrawn instances on the first routed database.
    * - 10
      - The southwest tap of the H-tree fell on the order-table and field-program macros.
      - low
-     - Each tap stands in free rows at the centroid of its region's sinks. Not in the design plan
-       or the interface specification. The physical part states it under Core clock.
+     - Each tap stands in free rows at the centroid of its region's sinks. Design plan, Core
+       clock (the plan for the clock-tree stage, not built yet).
      - The clock-tree run, with insertion and skew measured at every corner, and the sign-off
        clock checks.
    * - 11
