@@ -241,6 +241,10 @@ module oec_tb;
   localparam int PLAIN = 12;
   localparam int FIVE_OPS = 13;
   localparam int PRICES_AND_B = 14;
+  localparam int PRICE_LANES = 16;
+  localparam int SPARSE = 17;
+  localparam int B_OFFSETS = 18;    // two templates, 18 and 19
+  localparam int LANE_PAIRS = 20;   // eight templates, 20 to 27
 
   localparam int ACK = 1;
   localparam int EXECUTION = 2;
@@ -258,6 +262,64 @@ module oec_tb;
     source_low[direction][id] = low;
     source_high[direction][id] = high;
     return shape;
+  endfunction
+
+  // One word per beat, four prices each. Operation 0 is an eight-byte price that starts at a different
+  // lane in every beat, so over the eight beats it covers all 32 lanes, and the other three fill the gap.
+  function automatic void place_price_lanes(oec_template shape);
+    int starts[8] = '{0, 3, 7, 10, 14, 17, 21, 24};
+    int base;
+    int rest;
+    for (int j = 0; j < 8; j++) begin
+      base = 32 * j;
+      rest = (starts[j] >= 7) ? base : base + starts[j] + 8;
+      shape.set_op(j, 0, field_op(OP_PRICE, EIGHT_BYTES, 1 + j % 6, base, base + starts[j]));
+      shape.set_op(j, 1, field_op(OP_PRICE, FOUR_BYTES, 1 + j % 4, base + 4, rest));
+      shape.set_op(j, 2, field_op(OP_PRICE, TWO_BYTES, 1 + j % 3, base + 8, rest + 4));
+      shape.set_op(j, 3, field_op(OP_PRICE, ONE_BYTE, 1 + j % 2, base + 12, rest + 6));
+    end
+  endfunction
+
+  // Every pairing of an output lane with a window byte. Word w of the eight templates together copies
+  // window byte p + d to lane p, for d = w - 31 and every lane where both exist, in a beat of its own.
+  // Copies of one offset may overlap, because an overlapped byte keeps the same pairing.
+  function automatic void place_lane_pairs(int direction);
+    oec_template shape;
+    int word;
+    int delta;
+    int first;
+    int last;
+    int slot;
+    int start;
+    int base;
+    for (int t = 0; t < 8; t++) begin
+      shape = define(direction, LANE_PAIRS + t, 256, 8, 8'h00, 256, 256);
+      for (int w = 0; w < 8; w++) begin
+        word = 8 * t + w;
+        delta = word - 31;
+        if (delta > 31) continue;
+        base = 32 * w;
+        first = (delta < 0) ? -delta : 0;
+        last = (delta < 0) ? 31 : 31 - delta;
+        slot = 0;
+        start = first;
+        if (last - first + 1 >= 8) begin
+          while (slot < 4 && start <= last) begin
+            if (start + 7 > last) start = last - 7;
+            shape.set_op(w, slot, field_op(OP_COPY, EIGHT_BYTES, 0, base + start + delta, base + start));
+            slot++;
+            start += 8;
+          end
+        end else begin
+          for (int size_code = FOUR_BYTES; size_code >= ONE_BYTE; size_code--) begin
+            if (last - start + 1 < (1 << size_code)) continue;
+            shape.set_op(w, slot, field_op(OP_COPY, size_code, 0, base + start + delta, base + start));
+            slot++;
+            start += 1 << size_code;
+          end
+        end
+      end
+    end
   endfunction
 
   function automatic void build_library();
@@ -366,6 +428,18 @@ module oec_tb;
     shape.set_op(4, 0, field_op(OP_COPY, EIGHT_BYTES, 0, 128, 128));
     shape.set_op(4, 1, field_op(OP_PRICE, ONE_BYTE, 2, 136, 140));
     shape.set_op(4, 2, field_op(OP_COPY, FOUR_BYTES, 0, 140, 144));
+
+    shape = define(ENCODE, PRICE_LANES, 256, 8, 8'h00, 240, 256);
+    place_price_lanes(shape);
+
+    // Three beats from one word. Word 1 is loaded too, and must never run.
+    shape = define(ENCODE, SPARSE, 80, 1, 8'h00, 16, 96);
+    shape.set_op(0, 0, field_op(OP_SEQ, FOUR_BYTES, 0, 0, 0));
+    shape.set_op(0, 1, field_op(OP_COPY, EIGHT_BYTES, 0, 8, 4));
+    shape.set_op(1, 0, field_op(OP_COPY, EIGHT_BYTES, 0, 0, 32));
+    shape.set_op(1, 1, field_op(OP_COPY, EIGHT_BYTES, 0, 8, 40));
+    shape.set_op(1, 2, field_op(OP_COPY, EIGHT_BYTES, 0, 0, 64));
+    shape.set_op(1, 3, field_op(OP_COPY, EIGHT_BYTES, 0, 8, 72));
 
     shape = define(ENCODE, TINY, 1, 1, 8'h00, 4, 8);
     shape.set_op(0, 0, field_op(OP_SEQ, ONE_BYTE, 0, 0, 0));
@@ -492,6 +566,32 @@ module oec_tb;
     shape = define(DECODE, WINDOW_B, 16, 1, 8'h00, 44, 64);
     shape.set_op(0, 0, field_op(OP_SEQ, FOUR_BYTES, 0, 4, 0));
     shape.set_op(0, 1, field_op(OP_COPY, EIGHT_BYTES, 0, 36, 4));
+
+    shape = define(DECODE, PRICE_LANES, 256, 8, 8'h00, 240, 256);
+    place_price_lanes(shape);
+
+    place_lane_pairs(DECODE);
+
+    // Window-B copies from every operation slot of the first word, at spread source offsets
+    shape = define(DECODE, B_OFFSETS, 32, 2, 8'h01, 64, 96);
+    shape.set_op(0, 0, field_op(OP_COPY, EIGHT_BYTES, 0, 32, 0));
+    shape.set_op(0, 1, field_op(OP_COPY, FOUR_BYTES, 0, 45, 8));
+    shape.set_op(0, 2, field_op(OP_COPY, TWO_BYTES, 0, 58, 12));
+    shape.set_op(0, 3, field_op(OP_COPY, ONE_BYTE, 0, 63, 14));
+    shape.set_op(1, 0, field_op(OP_COPY, EIGHT_BYTES, 0, 49, 16));
+    shape.set_op(1, 1, field_op(OP_COPY, FOUR_BYTES, 0, 36, 24));
+    shape.set_op(1, 2, field_op(OP_COPY, TWO_BYTES, 0, 61, 28));
+    shape.set_op(1, 3, field_op(OP_COPY, ONE_BYTE, 0, 42, 30));
+
+    shape = define(DECODE, B_OFFSETS + 1, 32, 2, 8'h01, 64, 96);
+    shape.set_op(0, 0, field_op(OP_COPY, EIGHT_BYTES, 0, 56, 0));
+    shape.set_op(0, 1, field_op(OP_COPY, FOUR_BYTES, 0, 33, 8));
+    shape.set_op(0, 2, field_op(OP_COPY, TWO_BYTES, 0, 50, 12));
+    shape.set_op(0, 3, field_op(OP_COPY, ONE_BYTE, 0, 39, 14));
+    shape.set_op(1, 0, field_op(OP_COPY, EIGHT_BYTES, 0, 40, 16));
+    shape.set_op(1, 1, field_op(OP_COPY, FOUR_BYTES, 0, 60, 24));
+    shape.set_op(1, 2, field_op(OP_COPY, TWO_BYTES, 0, 47, 28));
+    shape.set_op(1, 3, field_op(OP_COPY, ONE_BYTE, 0, 53, 30));
 
     shape = define(DECODE, DISABLED, 32, 1, 8'h00, 8, 80);
     shape.set_header(32, 1, 8'h00, 1'b0, 1'b0);
@@ -1142,12 +1242,15 @@ module oec_tb;
   bit reply_done[int];
   logic [31:0] planned_staging[4];
   bit planned_known[4] = '{0, 0, 0, 0};
+  int register_limit = 0;       // core cycles from request to acknowledge, 0 for no limit
+  longint register_worst = 0;
 
   task automatic serve_register(input int kind, input logic [15:0] address, input logic [31:0] data,
                                 output logic [31:0] read_data, output bit done);
     int waited = 0;
     bit write = (kind == WRITE);
     bit uses_encoder_ram = encoder_ram_access(write, address);
+    longint requested;
     string problem;
     logic [31:0] expected;
     logic [31:0] mask;
@@ -1171,11 +1274,18 @@ module oec_tb;
       engine_access_run.push_back(-1);
     end
     waited = 0;
+    requested = cycle;
     forever begin
       @(negedge reg_clk);
       if (reg_rst_n !== 1'b1) break;
       if (reg_ack === 1'b1) begin
         done = 1;
+        if (cycle - requested > register_worst) register_worst = cycle - requested;
+        break;
+      end
+      if (register_limit > 0 && cycle - requested > register_limit) begin
+        fail($sformatf("no reg_ack for %s of %04h within %0d core cycles", write ? "a write" : "a read", address,
+                       register_limit));
         break;
       end
       if (++waited > 1000) begin
@@ -1486,6 +1596,17 @@ module oec_tb;
     wire_generate = wire_messages > 0;
   endfunction
 
+  // Whether index is among the newest open orders of its bank, which responses may still answer.
+  function automatic bit recently_opened(int index, int count);
+    int seen = 0;
+    for (int i = open_orders.size() - 1; i >= 0 && seen < count; i--) begin
+      if (open_orders[i] % 4 != index % 4) continue;
+      if (open_orders[i] == index) return 1;
+      seen++;
+    end
+    return 0;
+  endfunction
+
   // Waits until every stream is inside a message, so that a reset cuts all four.
   task automatic wait_mid_message(int limit);
     int waited = 0;
@@ -1517,6 +1638,67 @@ module oec_tb;
     if (last_count - first_count != result.stalls())
       fail($sformatf("%s stall counter moved by %0d for one message of template %0d, expected %0d",
                      (direction == ENCODE) ? "encode" : "decode", last_count - first_count, template_id, result.stalls()));
+  endtask
+
+  // Register accesses to every RAM of both engines, one at a time, while each engine starts a one-beat
+  // message in every cycle, so every access has to steal its cycle. Sessions 4 to 7 stay idle, and their
+  // numbers are written while the busy sessions commit.
+  task automatic access_under_traffic(int encode_template, int decode_template);
+    int spare_template = 40;
+    int template_id;
+
+    drain(4000);
+    for (int s = 4; s < 8; s++) begin
+      load_sequence(ENCODE, s, $urandom);
+      load_sequence(DECODE, s, $urandom);
+    end
+    reg_wait();
+    session_count = 4;
+    host_gap_percent = 0;
+    wire_gap_percent = 0;
+    host_pattern = '{encode_template};
+    host_pattern_position = 0;
+    wire_mix = '{decode_template};
+    start_traffic(100000, 100000);
+    repeat (100) @(negedge clk);
+    register_limit = 200;
+    register_worst = 0;
+
+    // Reads of the words in use
+    for (int d = 0; d < 2; d++) begin
+      template_id = (d == ENCODE) ? encode_template : decode_template;
+      for (int half = 0; half < 2; half++) reg_check(header_address(d, template_id, 0) + 16'(half));
+      for (int n = 0; n < 4; n++) reg_check(program_address(d, template_id, 0) + 16'(n));
+    end
+
+    // Writes of an idle template, read back
+    for (int d = 0; d < 2; d++) begin
+      stage_and_commit(header_address(d, spare_template, 0), {$urandom, $urandom, $urandom, $urandom}, 2);
+      stage_and_commit(program_address(d, spare_template, 0), {$urandom, $urandom, $urandom, $urandom}, 4);
+      for (int half = 0; half < 2; half++) reg_check(header_address(d, spare_template, 0) + 16'(half));
+      for (int n = 0; n < 4; n++) reg_check(program_address(d, spare_template, 0) + 16'(n));
+    end
+
+    // Idle sessions written and read against commits of busy ones
+    for (int round = 0; round < 3; round++) begin
+      for (int s = 4; s < 8; s++) begin
+        load_sequence(ENCODE, s, $urandom);
+        load_sequence(DECODE, s, $urandom);
+      end
+      for (int s = 4; s < 8; s++) begin
+        reg_check(sequence_address(ENCODE, s));
+        reg_check(sequence_address(DECODE, s));
+      end
+    end
+    reg_wait();
+    register_limit = 0;
+    $display("register accesses under traffic: longest %0d core cycles", register_worst);
+
+    host_budget = 0;
+    wire_budget = 0;
+    host_pattern.delete();
+    drain(4000);
+    session_count = 8;
   endtask
 
   // TESTS
@@ -1590,6 +1772,8 @@ module oec_tb;
   endtask
 
   task automatic test_backpressure();
+    oec_message held;
+
     bring_up('{NEW_ORDER, CANCEL, REPLACE, LONG_MESSAGE}, '{ACK, EXECUTION, CANCEL_ACK, LONG_MESSAGE}, 16);
 
     // Random back-pressure, session changing every message
@@ -1625,6 +1809,26 @@ module oec_tb;
     wait_sent(20000);
     host_gap_percent = 0;
     if (wire_in_refusals == 0) fail("the decode skid buffer never filled");
+
+    // Sequence writes while a long message of the session waits at the out stage. That message does
+    // not commit, and the next one of the session carries the written number.
+    host_budget = 0;
+    wire_budget = 0;
+    host_ready_period = 0;
+    host_ready_percent = 100;
+    drain(20000);
+    for (int s = 0; s < 4; s++) begin
+      held = make_message(ENCODE, LONG_MESSAGE, s, plain_options());
+      host_queue.push_back(held);
+      host_queue.push_back(make_message(ENCODE, NEW_ORDER, s, plain_options()));
+      wire_ready_percent = 0;
+      while (held.first_edge == NEVER) @(negedge clk);
+      repeat (20) @(negedge clk);
+      reg_write(sequence_address(ENCODE, s), $urandom);
+      reg_wait();
+      wire_ready_percent = 100;
+      drain(4000);
+    end
     finish_run();
   endtask
 
@@ -1692,6 +1896,23 @@ module oec_tb;
     host_generate = 1;
     wire_generate = 1;
     repeat (800) @(negedge clk);
+
+    // Resets while host_out holds back a long group walk, each followed by one response alone
+    wire_mix = '{EXECUTION};
+    group_count_min = 30;
+    group_count_max = 63;
+    for (int round = 0; round < 4; round++) begin
+      host_ready_percent = 0;
+      repeat (30 + 11 * round) @(negedge clk);
+      host_generate = 0;
+      wire_generate = 0;
+      core_reset(4 + round);
+      host_ready_percent = 100;
+      wire_queue.push_back(make_message(DECODE, ACK, round % 4, plain_options()));
+      drain(4000);
+      host_generate = 1;
+      wire_generate = 1;
+    end
     host_budget = 0;
     wire_budget = 0;
     finish_run();
@@ -1735,6 +1956,39 @@ module oec_tb;
     drain(4000);
     check_counters();
     reg_wait();
+
+    // Both resets at once while a decoder RAM read waits for its cycle. The delays put the reset at
+    // the start, the middle and the end of the 16-cycle wait.
+    host_gap_percent = 0;
+    wire_gap_percent = 0;
+    wire_mix = '{ACK};
+    start_traffic(100000, 100000);
+    for (int round = 0; round < 3; round++) begin
+      repeat (100) @(negedge clk);
+      reg_check(header_address(DECODE, ACK, 0));
+      wait (reg_req === 1'b1);
+      #(8.0 + 5.0 * round);
+      reg_rst_n = 1'b0;
+      reg_req = 1'b0;
+      model.forget_staging();
+      forget_planned_staging();
+      core_reset(40);
+      reg_rst_n = 1'b1;
+      reg_wait();
+
+      // Reads of each engine under traffic, as at any other time
+      repeat (100) @(negedge clk);
+      register_limit = 200;
+      reg_check(header_address(DECODE, ACK, 0));
+      reg_check(program_address(DECODE, ACK, 0));
+      reg_check(header_address(ENCODE, NEW_ORDER, 0));
+      reg_wait();
+      register_limit = 0;
+    end
+    host_budget = 0;
+    wire_budget = 0;
+    drain(4000);
+
     start_traffic(100, 100);
     wait_sent(4000);
     finish_run();
@@ -1969,13 +2223,15 @@ module oec_tb;
     wire_budget = 0;
     host_pattern.delete();
     drain(4000);
+
+    access_under_traffic(NEW_ORDER, ACK);
     finish_run();
   endtask
 
   task automatic test_prices();
     message_options_t options;
 
-    bring_up('{PRICE_SWEEP, LONG_MESSAGE, PLAIN}, '{PRICE_SWEEP, LONG_MESSAGE, PLAIN}, 4);
+    bring_up('{PRICE_SWEEP, LONG_MESSAGE, PLAIN, PRICE_LANES}, '{PRICE_SWEEP, LONG_MESSAGE, PLAIN, PRICE_LANES}, 4);
 
     // Every exponent at every size, with overflow injected
     host_mix = '{PRICE_SWEEP, PRICE_SWEEP, PRICE_SWEEP, LONG_MESSAGE, PLAIN};
@@ -1993,6 +2249,28 @@ module oec_tb;
       options.overflow_site = site;
       host_queue.push_back(make_message(ENCODE, PRICE_SWEEP, site % 4, options));
       wire_queue.push_back(make_message(DECODE, PRICE_SWEEP, site % 4, options));
+    end
+    drain(4000);
+
+    // Copies at every pairing of lane and window byte
+    for (int t = 0; t < 8; t++) load_template(catalog[DECODE][LANE_PAIRS + t]);
+    reg_wait();
+    for (int i = 0; i < 16; i++) wire_queue.push_back(make_message(DECODE, LANE_PAIRS + i % 8, i % 4, plain_options()));
+    drain(8000);
+
+    // Window-B fields in the first word and after it
+    load_template(catalog[DECODE][B_OFFSETS]);
+    load_template(catalog[DECODE][B_OFFSETS + 1]);
+    reg_wait();
+    for (int i = 0; i < 8; i++) wire_queue.push_back(make_message(DECODE, B_OFFSETS + i % 2, i % 4, plain_options()));
+    drain(4000);
+
+    // Prices from operation 0 in every lane, both scalers busy in every beat
+    for (int i = 0; i < 24; i++) begin
+      options = plain_options();
+      options.overflow = (i % 4 == 3) ? 1 : 0;
+      host_queue.push_back(make_message(ENCODE, PRICE_LANES, i % 4, options));
+      wire_queue.push_back(make_message(DECODE, PRICE_LANES, i % 4, options));
     end
     drain(4000);
 
@@ -2042,6 +2320,22 @@ module oec_tb;
       wire_queue.push_back(make_message(DECODE, (i % 4 == 0) ? DISABLED : (i % 4 == 1) ? 64 : (i % 4 == 2) ? 4095 : 77, i % 4, options));
       host_queue.push_back(make_message(ENCODE, TINY, i % 4, plain_options()));
       wire_queue.push_back(make_message(DECODE, PLAIN, i % 4, plain_options()));
+    end
+    drain(2000);
+
+    // One word for three beats, so the later beats are zero and word 1 never runs
+    load_template(catalog[ENCODE][SPARSE]);
+    stage_and_commit(program_address(ENCODE, SPARSE, 1), catalog[ENCODE][SPARSE].words[1], 4);
+    reg_wait();
+    for (int i = 0; i < 8; i++) host_queue.push_back(make_message(ENCODE, SPARSE, i % 4, plain_options()));
+    drain(2000);
+
+    // Unknown templates at every byte count of a one-beat message, each sent back with its own TKEEP
+    for (int length = 4; length <= 32; length++) begin
+      options = plain_options();
+      options.length = length;
+      host_queue.push_back(make_message(ENCODE, 64 + length, length % 4, options));
+      wire_queue.push_back(make_message(DECODE, 64 + length, length % 4, options));
     end
     drain(2000);
 
@@ -2115,6 +2409,9 @@ module oec_tb;
   endtask
 
   task automatic test_order_banks();
+    int spare;
+    int checked = 0;
+
     bring_up('{NEW_ORDER}, '{ACK, CANCEL_ACK}, 4);
 
     // Inserts and lookups over all banks
@@ -2147,6 +2444,35 @@ module oec_tb;
              rate(host_first_beat, host_final_beat, host_beats), decode_hole_worst);
     // Each insert costs a lookup at most one cycle and inserts rotate over the banks, so a long hole means starvation.
     if (decode_hole_worst > 16) fail($sformatf("decode stood still for %0d cycles during the order burst", decode_hole_worst));
+
+    // Register accesses to bank 0 while every response looks it up and the inserts go to the other banks
+    index_banks = 4'b1110;
+    client_banks = 4'b0001;
+    open_window = 48;
+    spare = -1;
+    for (int i = 0; i < 1024 && spare < 0; i += 4) begin
+      if (inserts_in_flight[i] == 0 && model.order_settled(i) && !recently_opened(i, 2 * open_window)) spare = i;
+    end
+    if (spare < 0) begin
+      fail("no bank-0 entry is free of orders");
+      spare = 0;
+    end
+    start_traffic(100000, 100000);
+    repeat (100) @(negedge clk);
+    register_limit = 200;
+    register_worst = 0;
+    load_order(spare, order_word({$urandom, $urandom}, $urandom, 24'($urandom), 6'($urandom), 1'b1));
+    for (int lane = 0; lane < 4; lane++) reg_check(order_address(spare) + 16'(lane));
+    for (int i = open_orders.size() - 1; i >= 0 && checked < 4; i--) begin
+      if (open_orders[i] % 4 != 0) continue;
+      for (int lane = 0; lane < 4; lane++) reg_check(order_address(open_orders[i]) + 16'(lane));
+      checked++;
+    end
+    reg_wait();
+    register_limit = 0;
+    $display("order-table accesses under lookups: longest %0d core cycles", register_worst);
+    host_budget = 0;
+    wire_budget = 0;
     finish_run();
   endtask
 
