@@ -102,7 +102,24 @@ picture: $(BUILD)/placed.png
 # STATIC DROP ESTIMATE
 ir: $(BUILD)/placed.odb
 	$(call run,ir) $(OPENROAD) flow/ir.tcl > $(LOGS)/ir.log 2>&1 || { tail -20 $(LOGS)/ir.log; exit 1; }
-	@grep -A8 "IR report" $(BUILD)/reports/ir.rpt | grep -E "Net|Percentage"
+	@grep -A9 "IR report" $(BUILD)/reports/ir.rpt | grep -E "Net|Percentage"
 
 clean:
 	rm -rf $(BUILD)
+
+# CI
+# The function checks and the placed layout run side by side: 4 threads for the mutants and 6 for
+# the flow, inside the machine's 15 cores.
+SIGNOFF_OUT := build/signoff
+.PHONY: ci ci-function ci-layout
+
+ci:
+	$(MAKE) -j2 --output-sync=target ci-function ci-layout
+
+ci-function:
+	signoff run signoff/cheviot_oec.toml --only lock,design,bench,mutants -j 4 --out $(SIGNOFF_OUT)/ci-function
+
+ci-layout: ci-flow
+	signoff run signoff/cheviot_oec.toml --early $(BUILD)/global.odb --out $(SIGNOFF_OUT)/ci-early
+	$(MAKE) check-floorplan check-floorplan-faults
+

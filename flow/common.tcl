@@ -4,12 +4,6 @@ proc read_libraries {} {
   foreach lib [concat $::slow_libs $::macro_libs] { read_liberty $lib }
 }
 
-proc read_views {} {
-  read_lef $::tech_lef
-  foreach lef [concat $::cell_lefs $::macro_lefs] { read_lef $lef }
-  read_libraries
-}
-
 proc load_stage {stage} {
   read_db $::build/$stage.odb
   read_libraries

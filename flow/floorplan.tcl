@@ -2,7 +2,11 @@ source flow/settings.tcl
 source flow/common.tcl
 set_thread_count $threads
 
-read_views
+read_lef $tech_lef
+foreach lef [concat $cell_lefs $macro_lefs] {
+  read_lef $lef
+}
+read_libraries
 read_verilog $build/synth/synth.v
 link_design $design
 set block [ord::get_db_block]

@@ -1,4 +1,5 @@
 source flow/settings.tcl
+set_thread_count $threads
 set floorplan_odb [expr {[info exists ::env(FLOORPLAN_ODB)] ? $::env(FLOORPLAN_ODB) : "$build/floorplan.odb"}]
 set placed_odb [expr {[info exists ::env(PLACED_ODB)] ? $::env(PLACED_ODB) : "$build/placed.odb"}]
 set misses {}

@@ -1,4 +1,5 @@
 source flow/settings.tcl
+set_thread_count $threads
 
 proc load {file} {
   set db [odb::dbDatabase_create]
