@@ -51,7 +51,8 @@ scan_out                out   16                scan chain outputs, low until sc
 ======================= ===== ======= ========= ==================================================
 
 Every stream port is registered at the block's edge. ``host_in_tready`` and ``wire_in_tready``
-come from registers and may fall in any cycle. The block never drops a beat that it has
+come from registers, gated only by the synchronized core reset, and may fall in any cycle. The
+four TVALID and TREADY outputs are gated the same way. The block never drops a beat that it has
 accepted. ``host_out_tvalid`` and ``wire_out_tvalid`` stay high, with their data unchanged, until
 the beat is transferred.
 

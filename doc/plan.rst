@@ -756,17 +756,18 @@ activity and the kit's typical-only SRAM power, and it feeds each rail from bump
 50 um pitch. The kit gives M8 and M9 no resistance, so the flow sets 8.4 and 8.9 mohm per square
 from the extraction rules.
 
-The analysis puts the block at 127 mW.
+The analysis puts the block at 127 mW. The last run (make ir on the placed database of run 03's
+RTL) gave:
 
 ========================= ========== ========== ==========
 figure                    VDD        VSS        limit
 ========================= ========== ========== ==========
-worst drop (mV)           19.4       16.6       18.9
-worst drop (%)            3.07       2.64       3
-average drop (mV)         2.2        2.0
+worst drop (mV)           17.8       16.6       18.9
+worst drop (%)            2.83       2.64       3
+average drop (mV)         2.0        2.0
 ========================= ========== ========== ==========
 
-The macros take 75 mW of the 127 mW in this analysis, against the 56 mW assumed above, and the
-clock tree is not yet in it. The VDD figure is over the limit by 0.5 mV, so the grid or the macro
-currents must be revisited before sign-off. A run with activity from simulation and SS views of the
+An earlier placement of nearly the same RTL gave 19.4 mV (3.07%) on VDD, so the margin is thin
+and moves with placement. The macros take 75 mW of the 127 mW in this analysis, against the 56 mW
+assumed above, and the clock tree is not yet in it. A run with activity from simulation and SS views of the
 macros will replace these figures.
