@@ -111,7 +111,11 @@ clean:
 # The function checks and the placed layout run side by side: 4 threads for the mutants and 6 for
 # the flow, inside the machine's 15 cores.
 SIGNOFF_OUT := build/signoff
-.PHONY: ci ci-function ci-layout
+.PHONY: ci ci-function ci-layout ci-early ci-floorplan
+
+# CI builds in a folder of its own, placed without the timing-driven mode, so that the main build
+# never mixes the two. The early run and detailed placement then run side by side.
+CI_BUILD := build/ci
 
 ci:
 	$(MAKE) -j2 --output-sync=target ci-function ci-layout
@@ -119,7 +123,13 @@ ci:
 ci-function:
 	signoff run signoff/cheviot_oec.toml --only lock,design,bench,mutants -j 4 --out $(SIGNOFF_OUT)/ci-function
 
-ci-layout: ci-flow
+ci-layout:
+	PLACE_TIMING=0 $(MAKE) BUILD=$(CI_BUILD) ci-flow
+	PLACE_TIMING=0 $(MAKE) -j2 --output-sync=target BUILD=$(CI_BUILD) ci-early ci-floorplan
+
+ci-early:
 	signoff run signoff/cheviot_oec.toml --early $(BUILD)/global.odb --out $(SIGNOFF_OUT)/ci-early
+
+ci-floorplan:
 	$(MAKE) check-floorplan check-floorplan-faults
 

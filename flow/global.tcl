@@ -13,7 +13,14 @@ remove_buffers
 buffer_ports
 
 # GLOBAL PLACEMENT
-global_placement -timing_driven -density $place_density
+# CI places without the timing-driven mode (PLACE_TIMING=0) to stay within its time; its checks
+# need legal macros, pins and supplies, not the slack.
+set timing_driven [expr {[info exists ::env(PLACE_TIMING)] ? $::env(PLACE_TIMING) : 1}]
+if {$timing_driven} {
+  global_placement -timing_driven -density $place_density
+} else {
+  global_placement -density $place_density
+}
 
 # REPAIR
 estimate_parasitics -placement

@@ -24,10 +24,10 @@ commit bf05667, and from the CI run of commit bf05667 (testbench and mutants). T
 |---|---|---|---|
 | core clock | 900 MHz (1.111 ns) at SS | +27.9 ps setup WNS, TNS 0, after placement with ideal clocks | run 03 |
 | hold at SS and FF | 8 ps uncertainty | not measured (no clock tree yet) | |
-| encode latency, first host beat to first wire beat | at most 9 cycles | 7 at most in the workload, 9 at most over all runs | testbench, every run |
+| encode latency, first host beat to first wire beat | at most 9 cycles | 7 in the workload, 8 at most over all runs | testbench, every run |
 | encode throughput | 990 beats per 1,000 cycles | 1,000 | testbench, workload |
 | decode throughput | 990 beats per 1,000 cycles | 997 | testbench, workload |
-| mutants caught | 26 of 30, 14 of 20 | 28 of 30, 16 of 20 | signoff mutants |
+| mutants caught | 26 of 30, 14 of 20 | 28 of 30, 17 of 20 | signoff mutants, CI run of bf05667 |
 | outline | 1.6:1 at 46% starting utilization | 321.9 x 201.2 um core, 46.0% | run 03 |
 | size | about 52,000 cells | 121,611 cells at synthesis (limit 156,000) | runs 01 and 03 |
 | insertion delay and skew | 350 ps, 80 ps | not built yet | |
@@ -53,9 +53,11 @@ commit bf05667, and from the CI run of commit bf05667 (testbench and mutants). T
   earlier placement.
 - Changes made after the design review have had no review outside the design work (design
   review, Changes after the review).
-- Two mutants survive that no port-level test can show (a comparison bit with no effect, and a
-  clock gate's test pin); three control mutants survive on tags and pointers whose start value
-  never shows at a port.
+- Mutant survivors (the bars are met, 28 of 30 and 17 of 20): a comparison bit with no effect and
+  a clock gate's test pin, which no port-level test can show; in control logic, two reset values
+  of a tag and a pointer whose start value never shows at a port, and the encoder's
+  `word_in_next_beat` test (`begin_words > 1` made `> 0`), which a one-word template spread over
+  three beats did not catch. That last one wants a better test.
 
 ## Tools
 
