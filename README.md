@@ -31,7 +31,7 @@ commit bf05667, and from the CI run of commit bf05667 (testbench and mutants). T
 | outline | 1.6:1 at 46% starting utilization | 321.9 x 201.2 um core, 46.0% | run 03 |
 | size | about 52,000 cells | 121,611 cells at synthesis (limit 156,000) | runs 01 and 03 |
 | insertion delay and skew | 350 ps, 80 ps | not built yet | |
-| SLVT share | at most 25% | 0% after synthesis and placement (no repair yet) | run 03 |
+| SLVT share | at most 25% | 0%: only LVT and RVT views are loaded up to placement | run 03 |
 | static IR drop | 3% per rail | estimate 2.83% VDD, 2.64% VSS after placement; 3.07% VDD on an earlier placement (typical-only SRAM power) | design plan, Power grid |
 | scan | 16 chains within 5% | flops swapped to scan flops, chains not stitched | |
 | kit update ECO | no banned cell, at most 5% changed | not started | |
@@ -40,8 +40,8 @@ commit bf05667, and from the CI run of commit bf05667 (testbench and mutants). T
 - Specification (design plan, interface specification, design review, integration notes).
 - Reference model and self-checking testbench: 11 runs, all passing, under 40 s together.
 - RTL of every unit of the plan at full size, with all 20 macros behind wrappers.
-- Constraints for `func` and `shift`, and the flow through detailed placement, with the floorplan
-  and scan-swap checks.
+- Constraints for `func` and `shift`, and the flow through detailed placement, with its
+  placement checks and the floorplan check.
 - Placed setup timing within 5% of the period (it is met).
 
 ### Open
@@ -70,12 +70,13 @@ signs the block off.
 
 | command | what it does |
 |---|---|
-| `make ci` | the test command: `signoff` on lock, design, bench and mutants, the flow through global placement with its checks, `signoff --early` on the placed database and the floorplan check |
+| `make ci` | the test command: `signoff` on lock, design, bench and mutants, the flow through global placement with its checks (in build/ci), `signoff --early` on the placed database and the floorplan check |
 | `make synth`, `make floorplan`, `make place` | one stage of the flow, each from the last stage whose inputs changed |
 | `make picture` | the layout picture, build/cheviot_oec/placed.png (runs/layout.png is a copy) |
 | `make clean` | removes build/cheviot_oec |
 
 Results go to build/ (a link to a cache folder on the build machine, never committed). A stage
-is redone when the content of its inputs changes. `make ci` takes about 25 minutes on 15
-cores, over the 20 minutes aimed at: the mutants (about 10 minutes at 4 threads) and the
-timing-driven global placement of 120,000 cells (8 minutes) are the long steps.
+is redone when the content of its inputs changes. `make ci` took 14 minutes on 15 cores from an empty
+clone with an empty HOME (commit df984d8). It runs the mutants (9 minutes at 4 threads) beside the
+flow, and the flow in build/ci places without the timing-driven mode, which only the main build
+uses.
