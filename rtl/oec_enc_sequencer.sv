@@ -223,10 +223,6 @@ module oec_enc_sequencer
         count = 4'(w);
       end
     end
-    // Word 1 is read before the header is known, so it is counted whenever the template has it.
-    if (count < 4'd2 && used_words(valid, words, template_id) >= 4'd2) begin
-      count = 4'd2;
-    end
     return count;
   endfunction
 
@@ -321,9 +317,12 @@ module oec_enc_sequencer
 
   // The word count comes straight from the header RAM in the cycle after its read, so a
   // one-word template lets the next message start one cycle after its own start. In that cycle
-  // the fetch is at word 1, so only a count of two or more leaves words.
+  // the fetch is at word 1, which is read only when it reaches the fixed part (chained into
+  // beat 0, or a fixed part of more than one beat). Reading it anyway would hold the fetch for a
+  // cycle that the engine's occupancy, passes plus extra source beats, does not count.
   assign fetch_template_known = fetch_template < 16'(TEMPLATES);
-  assign first_words_left = header_fields.valid && fetch_template_known && header_fields.words >= 4'd2;
+  assign first_words_left = header_fields.valid && fetch_template_known && header_fields.words >= 4'd2
+                         && (header_fields.chain[0] || header_fields.length > 12'd32);
   assign words_left = fetch_active && (fetch_first_cycle ? first_words_left : fetch_word < fetch_words);
   assign word_ram = fetch_word[0];
 

@@ -1811,6 +1811,9 @@ module oec_tb;
   endfunction
 
   task automatic test_back_to_back();
+    message_options_t options;
+    int stretch_cap;
+
     bring_up('{NEW_ORDER, CANCEL, REPLACE, LONG_MESSAGE}, '{ACK, CANCEL_ACK}, 4);
 
     // Orders in banks 2 and 3 to answer later
@@ -1840,6 +1843,25 @@ module oec_tb;
     wait_sent(4000);
     drain(2000);
     check_full_rate("one word in each beat");
+
+    // Words 1 and 2 of PAST_FIXED lie past its one-beat fixed part and never run, so each of its
+    // messages holds the engine for one pass plus its extra source beats. A run of one-beat messages
+    // comes first, then groups of a one-beat, a three-beat and an ORDER_LATE message. A cycle lost
+    // ahead of an ORDER_LATE message shows against the cap only behind a three-beat message, because
+    // behind a shorter one the wait for its wire beat covers the cycle.
+    load_template(catalog[ENCODE][PAST_FIXED]);
+    load_template(catalog[ENCODE][ORDER_LATE]);
+    reg_wait();
+    wire_ready_percent = 100;
+    stretch_cap = cap_messages;
+    for (int i = 0; i < 56; i++) begin
+      options = plain_options();
+      options.length = (i >= 8 && i % 3 == 0) ? $urandom_range(65, 96) : $urandom_range(24, 32);
+      if (i >= 8 && i % 3 == 1) host_queue.push_back(make_message(ENCODE, ORDER_LATE, i % 4, plain_options()));
+      else host_queue.push_back(make_message(ENCODE, PAST_FIXED, i % 4, options));
+    end
+    drain(2000);
+    $display("unused template words: %0d of 56 messages under the latency cap", cap_messages - stretch_cap);
     finish_run();
   endtask
 
