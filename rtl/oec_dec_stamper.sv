@@ -51,8 +51,8 @@ module oec_dec_stamper (
   logic [31:0] snoop_last_value;
 
   // EXPECTED NUMBERS, ONE PER MESSAGE FROM FETCH TO CHECK
-  logic [7:0]        expect_session [EXPECT];
-  logic [31:0]       expect_value [EXPECT];
+  logic [EXPECT-1:0][7:0]  expect_session;   // packed, so that each entry stays a set of named flops
+  logic [EXPECT-1:0][31:0] expect_value;
   logic [2:0]        expect_write;
   logic [2:0]        expect_read;
   logic [3:0]        expect_count;

@@ -798,10 +798,16 @@ module oec_enc_sequencer
     .gated_clk   (insert_clock)
   );
 
+  // The two top bits of an entry are constants. Held in flops without a reset they would start
+  // unknown in the RTL, where synthesis makes them constants.
+  logic [125:0] insert_fields;
+
   always_ff @(posedge insert_clock) begin
     insert_index <= insert_order_index[9:0];
-    insert_entry <= {1'b1, 1'b0, (word_from_begin ? fetch_template[5:0] : message_template), insert_source};
+    insert_fields <= {(word_from_begin ? fetch_template[5:0] : message_template), insert_source};
   end
+
+  assign insert_entry = {1'b1, 1'b0, insert_fields};
 
   // MESSAGE AND BEAT STATE
   always_ff @(posedge clk) begin
