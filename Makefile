@@ -21,7 +21,7 @@ define stamp
 endef
 run = /usr/bin/time -f "$(1) %e s %M kB" -o $(LOGS)/$(1).time
 
-.PHONY: synth floorplan grid scan global gates stitch place cts trunk groute route final gds views ci-flow picture ir check-floorplan check-floorplan-faults early clean FORCE
+.PHONY: synth floorplan grid scan global gates stitch place cts trunk groute route eco final gds views ci-flow picture ir check-floorplan check-floorplan-faults early clean FORCE
 
 synth: $(BUILD)/synth/synth.v
 floorplan: $(BUILD)/floorplan.odb
@@ -34,6 +34,7 @@ place: $(BUILD)/placed.odb
 cts: $(BUILD)/cts.odb
 groute: $(BUILD)/groute.odb
 route: $(BUILD)/routed.odb
+eco: $(BUILD)/eco.odb
 final: $(BUILD)/final/final.odb
 gds: $(BUILD)/final/final.gds
 
@@ -125,14 +126,25 @@ $(BUILD)/groute.odb: $(BUILD)/groute.sum
 	@cat $(LOGS)/groute.time
 
 $(BUILD)/routed.sum: $(BUILD)/groute.odb flow/common.tcl flow/corners.tcl flow/route.tcl FORCE
-	$(call stamp,CORNERS ROUTING)
+	$(call stamp,CORNERS ROUTING DROUTE)
 
 $(BUILD)/routed.odb: $(BUILD)/routed.sum
 	$(call run,route) $(OPENROAD) flow/route.tcl > $(LOGS)/route.log 2>&1 || { tail -20 $(LOGS)/route.log; exit 1; }
 	@cat $(LOGS)/route.time
 
+# ECO
+# Repair on the routed block's extraction, and detailed routing of the nets that the repair touched.
+$(BUILD)/eco.sum: $(BUILD)/routed.odb flow/common.tcl flow/corners.tcl flow/extract.tcl flow/eco.tcl flow/scan_timing.tcl constraints/func.sdc FORCE
+	$(call stamp,CORNERS ROUTING DROUTE)
+
+$(BUILD)/eco.odb: $(BUILD)/eco.sum
+	@mkdir -p $(BUILD)/eco
+	STAGE=routed SPEF=$(BUILD)/eco/routed.spef $(call run,extract) $(OPENROAD) flow/extract.tcl > $(LOGS)/extract.log 2>&1 || { tail -20 $(LOGS)/extract.log; exit 1; }
+	$(call run,eco) $(OPENROAD) flow/eco.tcl > $(LOGS)/eco.log 2>&1 || { tail -20 $(LOGS)/eco.log; exit 1; }
+	@cat $(LOGS)/extract.time $(LOGS)/eco.time
+
 # FINAL VIEWS
-$(BUILD)/final.sum: $(BUILD)/routed.odb flow/common.tcl flow/corners.tcl flow/final.tcl constraints/func.sdc FORCE
+$(BUILD)/final.sum: $(BUILD)/eco.odb flow/common.tcl flow/corners.tcl flow/final.tcl constraints/func.sdc FORCE
 	$(call stamp,CORNERS ROUTING FILL)
 
 $(BUILD)/final/final.odb: $(BUILD)/final.sum

@@ -1,7 +1,7 @@
 source flow/settings.tcl
 source flow/common.tcl
 source flow/corners.tcl
-set_thread_count $route_threads
+set_thread_count $droute_threads
 load_stage_corners groute
 set_routing_layers -signal [join $signal_layers -] -clock [join $clock_layers -]
 

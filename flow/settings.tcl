@@ -128,6 +128,11 @@ set clock_wire_layer M5
 # Rows of each Vt take fillers of that Vt.
 set vt_fillers {FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R FILLER_ASAP7_75t_SL FILLERxp5_ASAP7_75t_SL}
 
+# DROUTE
+# The router's memory grows with its thread count: with 8 threads it passed 48 GB in its first
+# iteration (run 06), more than the machine has.
+set droute_threads 6
+
 # ROUTING
 set route_threads 8
 set route_adjustments {M2 0.5 M3 0.4 M4 0.3 M5 0.2 M6 0.1 M7 0.1}

@@ -1,0 +1,132 @@
+source flow/settings.tcl
+source flow/common.tcl
+source flow/corners.tcl
+set_thread_count $droute_threads
+load_stage_corners routed
+set ::clock_tree_built 1
+read_sdc $sdc
+source flow/scan_timing.tcl
+source $platform/setRC.tcl
+set_dont_use $dont_use
+unset_dont_use $hold_cells
+set_routing_layers -signal [join $signal_layers -] -clock [join $clock_layers -]
+foreach {layer adjustment} $route_adjustments {
+  set_global_routing_layer_adjustment $layer $adjustment
+}
+set block [ord::get_db_block]
+file mkdir $build/eco $build/reports
+
+# EXTRACTED TIMING
+# Both corners read the routed block's extraction, as sign-off does. Changed nets are estimated
+# from placement.
+estimate_parasitics -placement
+foreach corner [dict keys $corner_libs] {
+  read_spef -corner $corner $build/eco/routed.spef
+}
+
+proc report_corners {file} {
+  sta::redirect_file_begin $file
+  report_design_area
+  foreach corner [dict keys $::corner_libs] {
+    foreach delay {max min} check {setup hold} {
+      set slacks [lmap end [find_timing_paths -path_delay $delay -corner $corner -group_path_count 1] { get_property $end slack }]
+      puts "CORNER $corner worst $check slack [format %.1f [tcl::mathfunc::min {*}$slacks]]"
+    }
+    report_checks -path_delay max -corner $corner -group_path_count 10 -endpoint_path_count 1 -format end
+    report_checks -path_delay min -corner $corner -group_path_count 10 -endpoint_path_count 1 -format end
+  }
+  report_checks -path_delay max -corner slow -fields {slew cap fanout} -digits 1
+  report_checks -path_delay min -corner fast -fields {slew cap fanout} -digits 1
+  report_tns -max -digits 1
+  report_tns -min -digits 1
+  sta::redirect_file_end
+  puts [exec grep -E "^CORNER|^tns" $file]
+}
+
+report_corners $build/reports/eco_before.rpt
+
+# SNAPSHOT
+# Each net's pins and each cell's place and master, to find what the repair touched.
+proc net_pins {net} {
+  set pins [lmap term [$net getITerms] { string cat [[$term getInst] getName]/[[$term getMTerm] getName] }]
+  lappend pins {*}[lmap term [$net getBTerms] { $term getName }]
+  return [lsort $pins]
+}
+
+proc cell_state {inst} {
+  list [$inst getLocation] [$inst getOrient] [[$inst getMaster] getName]
+}
+
+set nets_before [dict create]
+foreach net [$block getNets] {
+  if {[$net isSpecial]} continue
+  dict set nets_before [$net getName] [net_pins $net]
+}
+set cells_before [dict create]
+foreach inst [$block getInsts] {
+  dict set cells_before [$inst getName] [cell_state $inst]
+}
+
+# REPAIR ON EXTRACTED PARASITICS
+# On a fully routed block the resizer estimates each net it changes from global routes, which
+# fails here (RSZ-0074). The nets at the failing endpoints lose their wires first, so changed
+# nets are estimated from placement and every other net keeps its extracted parasitics.
+set failing [dict create]
+foreach corner [dict keys $corner_libs] {
+  foreach delay {max min} margin [list $setup_margin $hold_margin] {
+    foreach end [find_timing_paths -path_delay $delay -corner $corner -group_path_count 100000 -endpoint_path_count 1 -slack_max $margin] {
+      set net [sta::sta_to_db_net [get_nets -of_objects [$end pin]]]
+      if {$net ne "NULL" && ![$net isSpecial]} { dict set failing [$net getName] $net }
+    }
+  }
+}
+puts "ECO: [dict size $failing] nets at endpoints within the margins"
+dict for {name net} $failing {
+  set wire [$net getWire]
+  if {$wire ne "NULL"} { odb::dbWire_destroy $wire }
+}
+
+global_route -start_incremental
+repair_timing -setup -setup_margin $setup_margin -repair_tns 100
+repair_timing -hold -hold_margin $hold_margin
+legalize
+check_placement -verbose
+global_route -end_incremental -congestion_report_file $build/reports/congestion_eco.rpt
+
+# TOUCHED NETS
+# A net that gained or lost a pin, or whose cells moved or changed size, loses its wires and is
+# routed again from a fresh guide. Every other wire stays.
+set touched {}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {[dict exists $cells_before $name] && [dict get $cells_before $name] eq [cell_state $inst]} continue
+  foreach term [$inst getITerms] {
+    set net [$term getNet]
+    if {$net ne "NULL" && ![$net isSpecial]} { dict set touched [$net getName] $net }
+  }
+}
+foreach net [$block getNets] {
+  if {[$net isSpecial]} continue
+  set name [$net getName]
+  if {![dict exists $nets_before $name] || [dict get $nets_before $name] ne [net_pins $net]} {
+    dict set touched $name $net
+  }
+}
+foreach name [dict keys $failing] {
+  set net [$block findNet $name]
+  if {$net ne "NULL"} { dict set touched $name $net }
+}
+dict for {name net} $touched {
+  set wire [$net getWire]
+  if {$wire ne "NULL"} { odb::dbWire_destroy $wire }
+}
+puts "ECO: [dict size $touched] nets to route again"
+global_connect
+
+# ROUTE THE CHANGES
+detailed_route \
+  -output_drc $build/reports/eco_drc.rpt \
+  -droute_end_iter 30 \
+  -verbose 1
+
+write_db $build/eco.odb
