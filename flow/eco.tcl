@@ -129,4 +129,8 @@ detailed_route \
   -droute_end_iter 30 \
   -verbose 1
 
+# ANTENNAS
+# The kit's technology LEF gives no antenna rules and its library has no diode, so there is
+# nothing to repair; the report stands as the record.
+check_antennas -report_file $build/reports/antenna.rpt
 write_db $build/eco.odb
