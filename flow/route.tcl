@@ -60,6 +60,7 @@ global_route -end_incremental
 file mkdir $build/reports
 detailed_route \
   -output_drc $build/reports/route_drc.rpt \
-  -droute_end_iter 30 \
+  -drc_report_iter_step 1 \
+  -droute_end_iter $droute_iterations \
   -verbose 1
 write_db $build/routed.odb

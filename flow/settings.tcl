@@ -129,9 +129,12 @@ set clock_wire_layer M5
 set vt_fillers {FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R FILLER_ASAP7_75t_SL FILLERxp5_ASAP7_75t_SL}
 
 # DROUTE
-# The router's memory grows with its thread count: with 8 threads it passed 48 GB in its first
-# iteration (run 06), more than the machine has.
-set droute_threads 6
+# The router's memory does not follow its thread count here: with 6 threads it held 17 GB at 10%
+# of the first iteration and 49 GB at its end, as with 8 (runs 06 and 07), so it takes most of
+# the machine's cores. The routing stage stops after a few iterations and the ECO stage's router
+# carries on from its wires.
+set droute_threads 14
+set droute_iterations 4
 
 # ROUTING
 set route_threads 8
