@@ -128,6 +128,14 @@ set clock_wire_layer M5
 # Rows of each Vt take fillers of that Vt.
 set vt_fillers {FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R FILLER_ASAP7_75t_SL FILLERxp5_ASAP7_75t_SL}
 
+# DROUTE
+# The router's memory does not follow its thread count here: with 6 threads it held 17 GB at 10%
+# of the first iteration and 49 GB at its end, as with 8 (runs 06 and 07), so it takes most of
+# the machine's cores. The routing stage stops after a few iterations and the ECO stage's router
+# carries on from its wires.
+set droute_threads 14
+set droute_iterations 4
+
 # ROUTING
 set route_threads 8
 set route_adjustments {M2 0.5 M3 0.4 M4 0.3 M5 0.2 M6 0.1 M7 0.1}
