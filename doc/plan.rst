@@ -333,7 +333,8 @@ Cycles spent queueing behind earlier messages are counted apart, as the testbenc
 ``enc_queue_cycles``: when the previous message's last wire beat is transferred at edge ``p``,
 the message cannot leave before ``p+1``. The encoder also runs each pass of an output beat in a
 cycle of its own and drops each source beat beyond its output beats in a cycle of its own, so an
-earlier message occupies it for its passes plus those extra source beats. Message ``k``, whose
+earlier message occupies it for its passes plus those extra source beats. Program words that map
+past the fixed part are never read, so they add no cycle. Message ``k``, whose
 first beat is
 transferred at edge ``n(k)``, enters the fetch stage at ``s(k) = max(n(k) + 1, f(k-1))``, where
 the engine is free of message ``k-1`` at ``f(k-1) = max(s(k-1) + U(k-1), q(k-1) + 1)``, ``U`` is
@@ -783,3 +784,25 @@ An earlier placement of nearly the same RTL gave 19.4 mV (3.07%) on VDD, so the 
 and moves with placement. The macros take 75 mW of the 127 mW in this analysis, against the 56 mW
 assumed above, and the clock tree is not yet in it. A run with activity from simulation and SS views of the
 macros will replace these figures.
+
+RTL freeze
+==========
+
+The RTL was frozen at commit cf6379a. From then on an RTL change needs a reason from a report, a
+review or a failing test. The last changes before the freeze, each with what called for it (run 08
+in runs/):
+
+=========================================== =====================================================
+change                                      reason
+=========================================== =====================================================
+the encoder sequencer reads program word 1  gate-level simulation of the faults run from the third
+in a fetch's first cycle only when the word random start broke the encode latency cap (10 cycles
+reaches the fixed part                      less queueing), and so did 29 of 1,000 seeds on the
+                                            RTL; a directed stretch of the back-to-back run now
+                                            fails on the old RTL at every seed tried
+the decoder stamper's expected-number       signoff rtl found 41 registers that synthesis kept
+arrays are packed                           under other names than the RTL's
+the two constant top bits of an order-table signoff rtl found the four banks' top write-data bit
+entry are driven without flops              unmatched, because synthesis made constants of flops
+                                            that the RTL leaves unknown until the first insert
+=========================================== =====================================================

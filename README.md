@@ -15,52 +15,61 @@ signoff/.
 
 ## Status
 
-The block is **not signed off**, and no full `signoff run` has finished yet. Run 06 (runs/) is
-the first pass of the RTL of commit 0add860 through clock-gate copies, scan stitching, the clock
-tree and global routing, with the flow of commit 541388f. Its detailed routing was stopped by the
-machine for lack of memory at 49 GB, near the end of its first iteration, so there is no routed
-database yet. The testbench figures come from sign-off's bench and mutants
-checks on the testbench of commit bcf0460. A run of .ci/run in a fresh clone of commit c72250a with an
-empty HOME passed in 12.8 minutes.
+The block is **not signed off**, and no full `signoff run` has finished yet. **The RTL is frozen
+at commit cf6379a** (design plan, RTL freeze): later RTL changes need a reason from a report, a
+review or a failing test. Run 08 (runs/) took the frozen RTL through global routing with the flow
+of commit e2f0331, and run 09 is its detailed routing with the flow of commit 0169f03. The
+figures of the older RTL (runs 06 and 07) stay in their records. The testbench figures come from
+sign-off's checks on the frozen RTL and the testbench of commit 37b6fab (run 08). A run of
+.ci/run in a fresh clone of commit c72250a with an empty HOME passed in 12.8 minutes.
 
 | target | limit | measured | where |
 |---|---|---|---|
-| core clock | 900 MHz (1.111 ns) at SS | -115.4 ps setup WNS, TNS -1.80 ns at global route, after repair; +30.2 ps before the hold buffers; not routed | run 06 |
-| hold at FF | 8 ps uncertainty, 10 ps margin | -39.7 ps at global route (RAM inputs), TNS -6.9 ns | run 06 |
-| encode latency, first host beat to first wire beat | at most 9 cycles | 7 in the workload, 8 at most over all runs; 17 in one gate-level run from a random start | testbench; signoff gatesim, run 06 |
+| core clock | 900 MHz (1.111 ns) at SS | -116.3 ps setup WNS, TNS -8.82 ns at global route after repair; not routed | run 08 |
+| hold at FF | 8 ps uncertainty, 10 ps margin | -26.0 ps at global route (decoder program RAM inputs), TNS -1.96 ns | run 08 |
+| encode latency, first host beat to first wire beat | at most 9 cycles | 7 in the workload, 8 at most over all runs; gate-level runs pass from every start | testbench; signoff gatesim, run 08 |
 | encode throughput | 990 beats per 1,000 cycles | 1,000 | testbench, workload |
 | decode throughput | 990 beats per 1,000 cycles | 997 | testbench, workload |
-| coverage | 90% of lines and branches | 97.9% of lines, 95.9% of branches | signoff coverage, run 06 |
-| mutants caught | 26 of 30, 14 of 20 | 28 of 30, 17 of 20 | signoff mutants, commit bcf0460 |
-| outline | 1.6:1 at 46% starting utilization | 321.9 x 201.2 um core, 46.0% at the floorplan, 52% after the clock tree | runs 03 and 06 |
-| size | about 52,000 cells | 121,590 cells at synthesis (limit 156,000) | signoff size, run 06 |
+| coverage | 90% of lines and branches | 97.9% of lines, 95.8% of branches | signoff coverage, run 08 |
+| mutants caught | 26 of 30, 14 of 20 | 28 of 30, 17 of 20 | signoff mutants, run 08 |
+| outline | 1.6:1 at 46% starting utilization | 321.9 x 201.2 um core, 46.0% at the floorplan, 52% after the clock tree | runs 03 and 08 |
+| size | about 52,000 cells | 121,310 cells at synthesis (limit 156,000) | run 08 |
 | insertion delay and skew at SS | 350 ps, 80 ps | 449 to 577 ps, 128 ps (placement estimate); the planned trunk and taps: 353 to 456 ps, 103 ps | runs 04d and 05 |
-| SLVT share | at most 25% | 312 cells swapped to SLVT or RVT by repair at global route; not counted on the final database yet | run 06 |
+| SLVT share | at most 25% | not counted on a final database yet | |
 | static IR drop | 3% per rail | estimate 2.83% VDD, 2.64% VSS after placement (typical-only SRAM power) | design plan, Power grid |
 | scan | 16 chains within 5% | 16 chains of 1,135 or 1,136 flops (0.09%), reg_clk flops and lockup latch leading chain 12; shift simulation passes through every chain on the stitched netlist | check-chains, check-scan-shift |
 | kit update ECO | no banned cell, at most 5% changed | not started | |
 
 ### Closed
 - Specification (design plan, interface specification, design review, integration notes).
-- Reference model and self-checking testbench: 11 runs, all passing, coverage above 90%.
-- RTL of every unit of the plan at full size, with all 20 macros behind wrappers.
+- Reference model and self-checking testbench: 11 runs, all passing, coverage above 90%, with a
+  directed back-to-back stretch for the encoder's program fetch.
+- RTL of every unit of the plan at full size, with all 20 macros behind wrappers, frozen at commit
+  cf6379a after the last changes of run 08 (encoder program fetch, names for the RTL comparison).
 - Constraints for `func` and `shift`.
 - Flow stages through global routing, run in full (clock-gate copies, scan stitching, clock tree,
-  two-corner repair, global routing with repair).
+  two-corner repair, global routing with repair). On the frozen RTL's stitched netlist the sign-off
+  checks rtl, equiv and gatesim pass (run 08); structure and crossings passed on run 06's netlist.
 - The own checks: scan chains, scan shift simulation, four-state reset simulation, SLVT share,
   utilization, insertion delay and skew, each seen failing on its planted faults
   (`make check-faults`).
 - Coverage above 90% of lines and branches, with no exclusions.
 
 ### Open
-- The stages after global routing are written but not yet run through: detailed routing (three
-  tries in run 06), and fill, GDS, views and `make signoff`, which were only tried on a copy of the
-  global-routed database (fill and the final reports) or not at all (GDS, views).
-- A routed database, GDS and a full `signoff run` in both modes at both corners, with
-  signoff/pending and runs/signoff.csv. Detailed routing with 8 threads needs more than the
-  machine's 48 GB: it was stopped for lack of memory at 49 GB, alone, after an hour (run 06).
-- Setup and hold after routing: the RAMs' 50 ps input hold is met by chains of buffers that cost
-  about 900 ps at SS on a skid RAM's write data (run 06). No ECO stage on the routed database yet.
+- Detailed routing, the ECO stage, fill, GDS, views and `make signoff` on this design. ROUTE_STATUS
+- A full `signoff run` in both modes at both corners, with signoff/pending and runs/signoff.csv.
+- Detailed routing needs more memory than the machine's 48 GB whatever the thread count (49 GB at
+  the end of the first iteration with 6 or 8 threads, run 07); the runs here used a 40 GB swap
+  file on the build machine. Its first iteration took 90 minutes with 6 threads and left 59,634
+  violations, so the routing stage stops after four iterations and the ECO stage's router carries
+  on from there.
+- The ECO stage (repair on the routed block's extraction, touched nets routed again) has run only
+  on a small test block (run 07).
+- Setup at global route misses by about 116 ps, with a TNS of 2 to 9 ns depending on placement
+  (runs 06 and 08). In the worst paths the clock takes about 120 ps: one branch of the tree
+  (`clkbuf_5_4_0_clk_regs`, 14 leaf buffers on 47 fF) and the wire skid buffer's gated trees bring
+  their registers' clocks latest (run 07). Hold repair built chains of BUFx2 at RAM inputs that are
+  far longer than hold now needs (+343 ps at FF on one of them).
 - Insertion delay and skew miss 350 ps and 80 ps with both the stock tree and the planned trunk and
   taps (runs 04 and 05); the planned structure cannot meet 350 ps with LVT trees below the taps.
   The trunk and taps (make trunk) are not yet used by routing.
@@ -69,10 +78,6 @@ empty HOME passed in 12.8 minutes.
 - The tree builder left one clock-gate copy's clock pin open; the routing stage repairs it, and the
   clock stage should not leave it (run 06). The RAM clock nets carry their buffers' names, which
   the final stage renames.
-- Gate-level simulation from one random start (the third) breaks the encode latency cap in the
-  faults run (17 cycles), on the synthesized netlist and on the layout's alike; the other 10 runs
-  pass from every start on both (run 06). Some state that the reset does not set must delay the
-  program fetch. Not yet explained; it may call for an RTL change, so the RTL is not frozen yet.
 - `scan_en` reaches the flops through a buffer tree 74 levels deep (repair ran it as a slew
   problem); it is held constant in both modes, so no check times it.
 - The cell count is more than twice the plan's 52,000 (run 01).
@@ -86,6 +91,10 @@ empty HOME passed in 12.8 minutes.
   `word_in_next_beat` test. For the last, a count over all runs found no message start with word 1
   ready, the only case in which it differs, so it is taken as unobservable; that rests on the
   count, not on a proof. A variant that inverts the test is now caught.
+- The back-to-back stretch that covers the program fetch is judged by the bench's latency check
+  alone; nothing fails if a later change takes its messages out of that check.
+- Sign-off's bench runs each test from one seed, and the fetch fault showed on 3% of the faults
+  run's seeds only; the seed sweeps of run 08 were run by hand.
 - Four-state simulation: TLAST is unknown while TVALID is low on both output streams after
   traffic, which AXI4-Stream allows; the check reads TLAST only with TVALID.
 
@@ -94,14 +103,15 @@ empty HOME passed in 12.8 minutes.
 The project needs the `signoff` command (the sign-off tool of this machine), Yosys with
 `read_slang`, OpenROAD, OpenSTA, Verilator, Icarus Verilog, KLayout and the ORFS ASAP7 platform in
 `$FLOW_HOME/platforms/asap7`. Only `SIGNOFF PASS` from `signoff run signoff/cheviot_oec.toml`
-signs the block off.
+signs the block off. Detailed routing needs about 50 GB of memory (run 07), so a 48 GB machine
+needs swap for it.
 
 ## Build and test
 
 | command | what it does |
 |---|---|
 | `make ci` | the test command: `signoff` on lock, design, bench and mutants, the four-state simulation and the small scan case with their planted faults, and the flow through scan stitching and detailed placement (in build/ci) with the flow check, the chain check, `signoff --early` and the floorplan check |
-| `make synth`, `make place`, `make cts`, `make route`, `make final`, `make gds` | the flow up to that stage, each stage redone only when the content of its inputs changed |
+| `make synth`, `make place`, `make cts`, `make route`, `make eco`, `make final`, `make gds` | the flow up to that stage, each stage redone only when the content of its inputs changed |
 | `make views` | GDS, LEF, netlist, DEF and SPEF of the final stage, and a Liberty timing model for each corner |
 | `make signoff` | everything to GDS and the views, the full `signoff run`, then the own checks below; fails if any of them fails |
 | `make own-checks` | scan chains (`check-chains`), the scan shift simulation through all 16 chains (`check-scan-shift`), the four-state reset simulation (`check-fourstate`), the SLVT share and flop Vt (`check-vt`), utilization (`check-utilization`), insertion delay and skew at both corners (`check-clock-tree`) |
