@@ -24,9 +24,10 @@ run     change                                   stage reached  WNS (ps)  TNS (n
 06      first pass to routing                    global route   -115.4    -1.80      -39.7  0          n/a   33,820
 07      routing of 06, 6 threads (stopped)       route, iter 1  n/a       n/a        n/a    n/a        59,634 n/a
 08      frozen RTL                               global route   -116.3    -8.82      -26.0  0          n/a   33,815
+09      routing of 08, 14 threads (stopped)      route, iter 2  n/a       n/a        n/a    n/a        14,788 n/a
 ======= ======================================== ============== ========= ========== ====== ========== ===== ============
 
 Area includes the 14,393 um2 of macros. The records: 01_trial_synthesis.rst, 02_placed_timing.rst,
 03_placed_baseline.rst, 04_clock_tree.rst, 05_trunk_prototype.rst, 06_first_full_pass.rst,
-07_routing_memory.rst and 08_rtl_freeze.rst. The DRC column of run 07 is the router's count after
-its first iteration. The picture of run 03 is layout.png.
+07_routing_memory.rst, 08_rtl_freeze.rst and 09_frozen_rtl_routing.rst. The DRC column of runs 07
+and 09 is the router's count after its last finished iteration. The picture of run 03 is layout.png.

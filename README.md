@@ -18,7 +18,8 @@ signoff/.
 The block is **not signed off**, and no full `signoff run` has finished yet. **The RTL is frozen
 at commit cf6379a** (design plan, RTL freeze): later RTL changes need a reason from a report, a
 review or a failing test. Run 08 (runs/) took the frozen RTL through global routing with the flow
-of commit e2f0331, and run 09 is its detailed routing with the flow of commit 0169f03. The
+of commit c3f4b4e, and run 09 is its detailed routing with the flow of commit 0169f03, stopped in
+its third iteration at the end of the session. The
 figures of the older RTL (runs 06 and 07) stay in their records. The testbench figures come from
 sign-off's checks on the frozen RTL and the testbench of commit 37b6fab (run 08). A run of
 .ci/run in a fresh clone of commit c72250a with an empty HOME passed in 12.8 minutes.
@@ -56,13 +57,17 @@ sign-off's checks on the frozen RTL and the testbench of commit 37b6fab (run 08)
 - Coverage above 90% of lines and branches, with no exclusions.
 
 ### Open
-- Detailed routing, the ECO stage, fill, GDS, views and `make signoff` on this design. ROUTE_STATUS
+- Detailed routing, the ECO stage, fill, GDS, views and `make signoff` on this design. No
+  routing run has finished: run 09 (frozen RTL, 14 threads) went from 60,947 violations after its
+  first iteration to 14,788 after its second, mostly end-of-line and spacing rules on M2 to M4 in
+  two crowded places, and was stopped in its third, at 40%, when the session ended.
 - A full `signoff run` in both modes at both corners, with signoff/pending and runs/signoff.csv.
 - Detailed routing needs more memory than the machine's 48 GB whatever the thread count (49 GB at
   the end of the first iteration with 6 or 8 threads, run 07); the runs here used a 40 GB swap
-  file on the build machine. Its first iteration took 90 minutes with 6 threads and left 59,634
-  violations, so the routing stage stops after four iterations and the ECO stage's router carries
-  on from there.
+  file on the build machine. An iteration takes 50 to 70 minutes with 14 threads (run 09), so the
+  routing stage stops after four iterations and the ECO stage's router carries on from there.
+  Close to half of the violations sit in two places (run 09) that should be spread before the next
+  route.
 - The ECO stage (repair on the routed block's extraction, touched nets routed again) has run only
   on a small test block (run 07).
 - Setup at global route misses by about 116 ps, with a TNS of 2 to 9 ns depending on placement
