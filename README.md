@@ -22,7 +22,7 @@ of commit c3f4b4e, and run 09 is its detailed routing with the flow of commit 01
 its third iteration at the end of the session. The
 figures of the older RTL (runs 06 and 07) stay in their records. The testbench figures come from
 sign-off's checks on the frozen RTL and the testbench of commit 37b6fab (run 08). A run of
-.ci/run in a fresh clone of commit c72250a with an empty HOME passed in 12.8 minutes.
+.ci/run in a fresh clone of commit 94bde00 with an empty HOME passed in 15.1 minutes.
 
 | target | limit | measured | where |
 |---|---|---|---|
