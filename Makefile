@@ -125,7 +125,7 @@ $(BUILD)/groute.odb: $(BUILD)/groute.sum
 	$(call run,groute) $(OPENROAD) flow/groute.tcl > $(LOGS)/groute.log 2>&1 || { tail -20 $(LOGS)/groute.log; exit 1; }
 	@cat $(LOGS)/groute.time
 
-$(BUILD)/routed.sum: $(BUILD)/groute.odb flow/common.tcl flow/corners.tcl flow/route.tcl FORCE
+$(BUILD)/routed.sum: $(BUILD)/groute.odb flow/common.tcl flow/corners.tcl flow/droute_grid.tcl flow/route.tcl FORCE
 	$(call stamp,CORNERS ROUTING DROUTE)
 
 $(BUILD)/routed.odb: $(BUILD)/routed.sum
@@ -134,7 +134,7 @@ $(BUILD)/routed.odb: $(BUILD)/routed.sum
 
 # ECO
 # Repair on the routed block's extraction, and detailed routing of the nets that the repair touched.
-$(BUILD)/eco.sum: $(BUILD)/routed.odb flow/common.tcl flow/corners.tcl flow/extract.tcl flow/eco.tcl flow/scan_timing.tcl constraints/func.sdc FORCE
+$(BUILD)/eco.sum: $(BUILD)/routed.odb flow/common.tcl flow/corners.tcl flow/droute_grid.tcl flow/extract.tcl flow/eco.tcl flow/scan_timing.tcl constraints/func.sdc FORCE
 	$(call stamp,CORNERS ROUTING DROUTE)
 
 $(BUILD)/eco.odb: $(BUILD)/eco.sum
@@ -348,7 +348,7 @@ $(KIT_ECO)/eco.odb: $(KIT_ECO)/extracted.spef flow/common.tcl flow/corners.tcl f
 	$(call run,kit_eco) $(OPENROAD) flow/kit_eco.tcl > $(LOGS)/kit_eco.log 2>&1 || { tail -20 $(LOGS)/kit_eco.log; exit 1; }
 	@grep -E "^KIT" $(LOGS)/kit_eco.log; cat $(LOGS)/kit_eco.time
 
-$(KIT_FINAL)/final.odb: $(KIT_ECO)/eco.odb flow/kit_route.tcl
+$(KIT_FINAL)/final.odb: $(KIT_ECO)/eco.odb flow/droute_grid.tcl flow/kit_route.tcl
 	$(call run,kit_route) $(OPENROAD) flow/kit_route.tcl > $(LOGS)/kit_route.log 2>&1 || { tail -20 $(LOGS)/kit_route.log; exit 1; }
 	@cat $(LOGS)/kit_route.time
 

@@ -1,5 +1,6 @@
 source flow/settings.tcl
 source flow/common.tcl
+source flow/droute_grid.tcl
 source flow/corners.tcl
 set_thread_count $droute_threads
 load_stage_corners routed
@@ -125,10 +126,12 @@ puts "ECO: [dict size $touched] nets to route again"
 global_connect
 
 # ROUTE THE CHANGES
+set global_grid [coarsen_gcell_grid $droute_gcell_factor]
 detailed_route \
   -output_drc $build/reports/eco_drc.rpt \
   -droute_end_iter 30 \
   -verbose 1
+restore_gcell_grid $global_grid
 
 # ANTENNAS
 # The kit's technology LEF gives no antenna rules and its library has no diode, so there is

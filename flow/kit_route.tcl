@@ -1,15 +1,18 @@
 source flow/settings.tcl
 source flow/common.tcl
+source flow/droute_grid.tcl
 source flow/corners.tcl
 set_thread_count $kit_threads
 read_db $kit_eco_dir/eco.odb
 set_routing_layers -signal [join $signal_layers -] -clock [join $clock_layers -]
 
 # ROUTE THE CHANGES
+set global_grid [coarsen_gcell_grid $droute_gcell_factor]
 detailed_route \
   -output_drc $kit_eco_dir/route_drc.rpt \
   -droute_end_iter 30 \
   -verbose 1
+restore_gcell_grid $global_grid
 check_antennas -report_file $kit_eco_dir/antenna.rpt
 
 # FILL

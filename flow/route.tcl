@@ -1,5 +1,6 @@
 source flow/settings.tcl
 source flow/common.tcl
+source flow/droute_grid.tcl
 source flow/corners.tcl
 set_thread_count $droute_threads
 load_stage_corners groute
@@ -37,9 +38,11 @@ global_route -end_incremental
 
 # DETAILED ROUTE
 file mkdir $build/reports
+set global_grid [coarsen_gcell_grid $droute_gcell_factor]
 detailed_route \
   -output_drc $build/reports/route_drc.rpt \
   -drc_report_iter_step 1 \
   -droute_end_iter $droute_iterations \
   -verbose 1
+restore_gcell_grid $global_grid
 write_db $build/routed.odb

@@ -155,6 +155,7 @@ set vt_fillers {FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R FILLER_ASAP7_75t_SL FIL
 # repeat exactly.
 set droute_threads 14
 set droute_iterations 63
+set droute_gcell_factor 2                  ;# 1.14 um gcells for the router, see coarsen_gcell_grid
 
 # KIT UPDATE
 set kit_dir $build/kit
