@@ -206,7 +206,8 @@ check-views-faults: $(VIEW_FILES)
 # Rebuilds the block to GDS and its views, runs the sign-off command and then the project's own
 # checks, and fails if any of them fails.
 FINAL := $(BUILD)/final
-OWN_CHECKS := check-chains check-scan-shift check-fourstate check-vt check-utilization check-clock-tree
+OWN_CHECKS := check-chains check-scan-shift check-fourstate check-vt check-utilization check-clock-tree \
+  check-shift-exception
 .PHONY: signoff own-checks check-faults $(OWN_CHECKS)
 
 # SIGNOFF_FLAGS=--record renews runs/signoff.csv from the run.
@@ -237,11 +238,17 @@ check-utilization: $(FINAL)/final.odb
 check-clock-tree: $(FINAL)/final.odb
 	ODB=$(FINAL)/final.odb SPEF=$(FINAL)/final.spef $(OPENROAD) scripts/check_clock_tree.tcl
 
+# SHIFT_ODB names another database, such as an earlier stage's.
+SHIFT_ODB ?= $(FINAL)/final.odb
+check-shift-exception: $(SHIFT_ODB)
+	ODB=$(SHIFT_ODB) SDC=constraints/shift.sdc $(OPENROAD) scripts/check_shift_exception.tcl
+
 # Each own check must fail on its planted faults.
 check-faults: $(FINAL)/final.odb
 	ODB=$(FINAL)/final.odb FLOORPLAN_ODB=$(BUILD)/floorplan.odb OUT_DIR=$(BUILD)/faults tests/cases/check_faults.sh
 	tests/cases/scan_chain_faults.sh $(FINAL)/final.odb $(BUILD)/reports/chains.tsv $(BUILD)/chain_faults
 	tests/cases/scan_shift_fault.sh $(FINAL)/final.v $(BUILD)/reports/chains.tsv $(BUILD)/scan_shift_fault
+	tests/cases/shift_exception_fault.sh $(FINAL)/final.odb $(BUILD)/shift_exception_fault
 	tests/cases/fourstate_no_reset.sh $(BUILD)/fourstate_faults
 	tests/cases/scan_tiny.sh $(BUILD)/scan_tiny
 	$(MAKE) check-floorplan-faults

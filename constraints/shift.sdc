@@ -47,6 +47,43 @@ set_input_delay {*}$register -min 0 $register_inputs
 set_output_delay {*}$register -max 4000 $register_outputs
 set_output_delay {*}$register -min 0 $register_outputs
 
+# REGISTER PORT INTO CLK
+# With scan_en held high these clk flops load their scan input and these clock gates pass the clock,
+# but the kit's scan flop checks hold on D and its clock gate on ENA whatever SE is. The hold check
+# from reg_clk is removed on exactly the D and ENA pins that the register port's reg_clk flops reach,
+# and scripts/check_shift_exception.tcl fails unless each SE comes from scan_en.
+set_false_path -hold -from [get_clocks reg_clk] -to [get_pins {
+  u_reg_port/u_access/access_lane[0]$_DFFE_PP_/D
+  u_reg_port/u_access/access_lane[1]$_SDFFCE_PP0P_/D
+  u_reg_port/u_access/access_read$_DFFE_PP_/D
+  u_reg_port/u_access/dec_ram_request$_SDFFCE_PP0P_/D
+  u_reg_port/u_access/enc_ram_request$_SDFFCE_PP0P_/D
+  u_reg_port/u_access/header_word$_DFFE_PP_/D
+  u_reg_port/u_access/ram_address[*]$_DFFE_PP_/D
+  u_reg_port/u_access/ram_select[0]$_DFFE_PP_/D
+  u_reg_port/u_access/ram_select[1]$_SDFFCE_PP0P_/D
+  u_reg_port/u_access/read_word[*]$_DFFE_PP_/D
+  u_reg_port/u_access/sequence_word$_DFFE_PP_/D
+  u_reg_port/u_access/state[1]$_DFF_P_/D
+  u_reg_port/u_access/state[2]$_DFF_P_/D
+  u_reg_port/u_access/table_clear$_SDFFCE_PP0P_/D
+  u_reg_port/u_access/table_index[8]$_SDFFCE_PP0P_/D
+  u_reg_port/u_access/table_index[9]$_SDFFCE_PP0P_/D
+  u_reg_port/u_access/table_request$_SDFFCE_PP0P_/D
+  u_reg_port/u_counters/log_count[0]$_SDFF_PP0_/D
+  u_reg_port/u_counters/log_count[1]$_SDFF_PP0_/D
+  u_reg_port/u_counters/log_count[2]$_SDFF_PP0_/D
+  u_reg_port/u_counters/log_count[3]$_SDFF_PP0_/D
+  u_reg_port/u_counters/log_count[4]$_SDFF_PP0_/D
+  u_reg_port/u_counters/log_lost$_SDFFE_PP0P_/D
+  u_reg_port/u_counters/log_read_slot[0]$_SDFFE_PP0P_/D
+  u_reg_port/u_counters/log_read_slot[1]$_SDFFE_PP0P_/D
+  u_reg_port/u_counters/log_read_slot[2]$_SDFFE_PP0P_/D
+  u_reg_port/u_counters/log_read_slot[3]$_SDFFE_PP0P_/D
+  u_reg_port/u_request_sync.meta$_DFF_P_/D
+  u_reg_port/u_access/g_lane[*].u_gate.u_cell*/ENA
+}]
+
 # RESETS
 # Both reset pins are asserted and released without regard to either clock and each enters a two-flop
 # synchronizer, so the pin is bounded to one core cycle and has no hold check.

@@ -134,7 +134,9 @@ Scan
 Every flop is a muxed-D scan flop, in 16 chains balanced as the design plan gives under Scan. Chain
 ``i`` runs from ``scan_in[i]`` to ``scan_out[i]``. In ``shift`` the tester drives ``clk`` and
 ``reg_clk`` together at 100 MHz from one source, in phase at our pins, and holds ``scan_en`` high.
-``scan_en`` is low in functional use.
+``scan_en`` is low in functional use. A capture cycle must pulse ``clk`` and ``reg_clk`` separately:
+the register port's ``reg_clk`` flops feed ``clk`` flops and clock gates with about 400 ps less
+clock insertion, which the shift constraints excuse only while ``scan_en`` is high.
 
 Hand-off views
 ==============

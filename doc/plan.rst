@@ -580,6 +580,25 @@ constraints time them as one clock. ``scan_en`` enters on the south edge and rea
 flop and clock gate through a buffer tree. It is held low by case analysis in ``func`` and high in
 ``shift``. The flow itself leaves it free, so that the hops between flops get hold repair.
 
+The ``reg_clk`` tree is small (about 77 ps of insertion at SS against about 480 ps for ``clk``), so
+in ``shift`` the held request words of the register port reach ``clk`` flops far ahead of their
+clock edge, and run 18 missed hold there by 424 ps. These paths end at D pins of scan flops that
+load SI while ``scan_en`` is high, and at ENA pins of clock gates that pass the clock while their SE
+is high, so nothing is captured from them in ``shift``. We remove their
+hold check from ``reg_clk`` in the shift constraints, pin by pin, rather than delay ``reg_clk`` to
+the insertion of ``clk``. The exception states a fact of the mode and holds whatever the tree,
+whereas a delay on ``reg_clk`` has to follow the ``clk`` insertion at both corners through every
+change of the tree (the delay of run 14 came and went with its trunk). ``make
+check-shift-exception`` fails unless every covered pin is the D pin of a scan flop or the ENA pin
+of a clock gate whose SE is driven from ``scan_en`` through buffers only. Setup, the lockup latch
+and the SI pins are left out of the exception. On run 18's global-routed block the shift hold misses
+went from 74 endpoints (-424.0 ps at SS, -278.6 ps at FF) to none.
+
+The exception covers shift only. In a capture cycle the same paths are real, so the tester must
+pulse ``clk`` and ``reg_clk`` in separate capture cycles, as is usual for two asynchronous clocks.
+Note also that OpenSTA passes no clock edge through a clock gate whose SE is held at 1, so the
+flow's own shift timing leaves the 16,791 gated flops unclocked. Sign-off times them.
+
 Floorplan
 =========
 
