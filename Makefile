@@ -250,6 +250,7 @@ check-faults: $(FINAL)/final.odb
 	tests/cases/scan_shift_fault.sh $(FINAL)/final.v $(BUILD)/reports/chains.tsv $(BUILD)/scan_shift_fault
 	tests/cases/shift_exception_fault.sh $(FINAL)/final.odb $(BUILD)/shift_exception_fault
 	tests/cases/fourstate_no_reset.sh $(BUILD)/fourstate_faults
+	tests/cases/fourstate_lost_fields.sh $(BUILD)/fourstate_lost_fields
 	tests/cases/scan_tiny.sh $(BUILD)/scan_tiny
 	$(MAKE) check-floorplan-faults
 	$(OPENROAD) tests/cases/grid_fault.tcl > $(LOGS)/grid_fault.log 2>&1
@@ -321,6 +322,7 @@ ci-function:
 	signoff run signoff/cheviot_oec.toml --only lock,design,bench,mutants,coverage -j 4 --out $(SIGNOFF_OUT)/ci-function
 	scripts/fourstate.sh -o $(CI_BUILD)/fourstate
 	tests/cases/fourstate_no_reset.sh $(CI_BUILD)/fourstate_faults
+	tests/cases/fourstate_lost_fields.sh $(CI_BUILD)/fourstate_lost_fields
 	tests/cases/scan_tiny.sh $(CI_BUILD)/scan_tiny
 
 ci-layout:

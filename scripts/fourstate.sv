@@ -125,6 +125,12 @@ module fourstate_tb;
     return (^value) === 1'bx;
   endfunction
 
+  function automatic logic [255:0] kept_bytes(logic [255:0] data, logic [31:0] keep);
+    logic [255:0] kept;
+    for (int i = 0; i < 32; i++) kept[8*i +: 8] = keep[i] ? data[8*i +: 8] : 8'h00;
+    return kept;
+  endfunction
+
   function automatic void fail(string text);
     errors++;
     $display("FOURSTATE FAIL: %s", text);
@@ -157,6 +163,10 @@ module fourstate_tb;
       if (host_out_tvalid === 1'b1 && unknown({host_out_tlast, host_out_tkeep, host_out_tuser}))
         fail($sformatf("cycle %0d: host_out beat with TLAST %b TKEEP %h TUSER %h", core_cycles, host_out_tlast,
                        host_out_tkeep, host_out_tuser));
+      // Templates, sequence numbers and the order table are loaded before traffic, so every byte that a
+      // host_out beat keeps is known, the restored order fields included.
+      if (host_out_tvalid === 1'b1 && unknown(kept_bytes(host_out_tdata, host_out_tkeep)))
+        fail($sformatf("cycle %0d: host_out data %h with TKEEP %h", core_cycles, host_out_tdata, host_out_tkeep));
       if (strict_last && rst_n === 1'b1 && unknown({wire_out_tlast, host_out_tlast}))
         fail($sformatf("cycle %0d: wire_out_tlast %b host_out_tlast %b", core_cycles, wire_out_tlast, host_out_tlast));
       if (rst_n === 1'b1 && wire_out_tvalid === 1'b0 && unknown(wire_out_tlast)) begin
@@ -239,6 +249,7 @@ module fourstate_tb;
   int wire_sent = 0;
   int wire_out_messages = 0;
   int host_out_messages = 0;
+  int found_orders = 0;         // responses whose order was found in the table
   int ready_percent = 100;
 
   always @(posedge clk) begin
@@ -249,7 +260,10 @@ module fourstate_tb;
 
   always @(negedge clk) begin
     if (wire_out_tvalid === 1'b1 && wire_out_tready && wire_out_tlast === 1'b1) wire_out_messages++;
-    if (host_out_tvalid === 1'b1 && host_out_tready && host_out_tlast === 1'b1) host_out_messages++;
+    if (host_out_tvalid === 1'b1 && host_out_tready && host_out_tlast === 1'b1) begin
+      host_out_messages++;
+      if (host_out_tuser[10:9] === 2'b00) found_orders++;
+    end
   end
 
   function automatic logic [255:0] random_beat();
@@ -266,7 +280,7 @@ module fourstate_tb;
       if (j == 0) begin
         beat[15:0] = 16'(32 * (beats - 1) + last_bytes);
         beat[31:16] = 16'(template_id);
-        beat[47:32] = 16'($urandom_range(1023));
+        beat[47:32] = 16'($urandom_range(7));
         beat[159:128] = $urandom_range(1000000);
       end
       @(posedge clk);
@@ -291,7 +305,7 @@ module fourstate_tb;
         beat[15:0] = 16'(32 * (beats - 1) + last_bytes);
         beat[31:16] = 16'(template_id);
         beat[63:32] = 32'h200 * session + $urandom_range(3);
-        beat[79:64] = 16'($urandom_range(1100));
+        beat[79:64] = ($urandom_range(3) == 0) ? 16'($urandom_range(1100)) : 16'($urandom_range(7));
       end
       @(posedge clk);
       #0.2;
@@ -331,7 +345,8 @@ module fourstate_tb;
     reg_write(16'h0001, 32'h1);
     load_templates();
 
-    // Known and unknown templates both ways, under random back-pressure
+    // Known and unknown templates both ways, under random back-pressure. Orders use indices 0 to 7, and
+    // most responses name one of them, so that lookups return inserted entries.
     ready_percent = 70;
     fork
       for (int i = 0; i < 24; i++) send_host((i % 4 == 3) ? 70 : 1, (i % 4 == 3) ? 2 : 1, (i % 4 == 3) ? 9 : 24, i % 2);
@@ -348,8 +363,8 @@ module fourstate_tb;
       fail($sformatf("%0d of %0d host messages and %0d of %0d wire messages came out", wire_out_messages, host_sent,
                      host_out_messages, wire_sent));
     if (after_release < 300) fail($sformatf("only %0d cycles checked after the reset", after_release));
-    $display("fourstate: %0d core cycles checked, %0d after the reset; %0d register acknowledges; %0d and %0d messages out",
-             checked_cycles, after_release, acks, wire_out_messages, host_out_messages);
+    $display("fourstate: %0d core cycles checked, %0d after the reset; %0d register acknowledges; %0d and %0d messages out, %0d responses restored from the table",
+             checked_cycles, after_release, acks, wire_out_messages, host_out_messages, found_orders);
     $display("fourstate: TLAST unknown while TVALID is low in %0d cycles of wire_out (last at %0d) and %0d of host_out (last at %0d)",
              wire_last_unknown, wire_last_unknown_cycle, host_last_unknown, host_last_unknown_cycle);
     if (errors == 0) $display("FOURSTATE PASS");
