@@ -70,8 +70,9 @@ foreach inst [$block getInsts] {
 
 # REPAIR ON EXTRACTED PARASITICS
 # On a fully routed block the resizer estimates each net it changes from global routes, which
-# fails here (RSZ-0074). The nets at the failing endpoints lose their wires first, so changed
-# nets are estimated from placement and every other net keeps its extracted parasitics.
+# fails here (RSZ-0074). The nets at the failing endpoints and those over the slew or capacitance
+# limits lose their wires first, so changed nets are estimated from placement and every other
+# net keeps its extracted parasitics.
 set failing [dict create]
 foreach corner [dict keys $corner_libs] {
   foreach delay {max min} margin [list $setup_margin $hold_margin] {
@@ -82,18 +83,46 @@ foreach corner [dict keys $corner_libs] {
   }
 }
 puts "ECO: [dict size $failing] nets at endpoints within the margins"
+set limits_report $build/reports/eco_limits.rpt
+sta::redirect_file_begin $limits_report
+report_check_types -max_slew -max_capacitance -violators
+sta::redirect_file_end
+set slow_nets 0
+foreach line [split [read [open $limits_report]] "\n"] {
+  if {![string match *VIOLATED* $line]} continue
+  set pin [get_pins -quiet [lindex $line 0]]
+  if {$pin eq ""} continue
+  set net [sta::sta_to_db_net [get_nets -of_objects $pin]]
+  if {$net ne "NULL" && ![$net isSpecial] && ![dict exists $failing [$net getName]]} {
+    dict set failing [$net getName] $net
+    incr slow_nets
+  }
+}
+puts "ECO: $slow_nets more nets over the slew or capacitance limits"
 dict for {name net} $failing {
   set wire [$net getWire]
   if {$wire ne "NULL"} { odb::dbWire_destroy $wire }
 }
 
-global_route -start_incremental
+repair_design -slew_margin $slew_margin -cap_margin $cap_margin
 keep_buffer_pruning
 repair_timing -setup -setup_margin $setup_margin -repair_tns 100
 repair_hold
+
+# LEGALIZE THE CHANGES
+# Cells that the repair left alone are held, so that only new and resized cells move.
+set held {}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {[$inst getPlacementStatus] ne "PLACED" || ![dict exists $cells_before $name]} continue
+  if {[lindex [dict get $cells_before $name] 2] ne [[$inst getMaster] getName]} continue
+  $inst setPlacementStatus FIRM
+  lappend held $inst
+}
 legalize
+foreach inst $held { $inst setPlacementStatus PLACED }
 check_placement -verbose
-global_route -end_incremental -congestion_report_file $build/reports/congestion_eco.rpt
+report_corners $build/reports/eco_repaired.rpt
 
 # TOUCHED NETS
 # A net that gained or lost a pin, or whose cells moved or changed size, loses its wires and is
@@ -123,6 +152,12 @@ dict for {name net} $touched {
   if {$wire ne "NULL"} { odb::dbWire_destroy $wire }
 }
 puts "ECO: [dict size $touched] nets to route again"
+
+# GUIDES FOR THE TOUCHED NETS
+# Incremental global routing needs the routes of the session that made them, and a session that
+# starts from the database has none (GRT-0703 in repair). Every net is routed globally again
+# instead, which gives the touched nets their guides; the others keep their wires.
+global_route -congestion_iterations 50 -congestion_report_file $build/reports/congestion_eco.rpt
 global_connect
 
 # ROUTE THE CHANGES
