@@ -37,12 +37,26 @@ foreach inst [$block getInsts] {
 global_route -end_incremental
 
 # DETAILED ROUTE
+# With the DRT snapshot debug level the router writes its database after each iteration that
+# leaves violations (drt_iterN.odb in the folder it runs in), so that the wires and violations
+# of an iteration can be read while the next one runs, or after a stop. The snapshots are
+# deleted once the stage ends.
 file mkdir $build/reports
+set report_dir [file normalize $build/reports]
+set snapshot_dir [file normalize $build/route_snapshots]
+file delete -force $snapshot_dir
+file mkdir $snapshot_dir
 set global_grid [coarsen_gcell_grid $droute_gcell_factor]
+set_debug_level DRT snapshot 1
+set flow_dir [pwd]
+cd $snapshot_dir
 detailed_route \
-  -output_drc $build/reports/route_drc.rpt \
+  -output_drc $report_dir/route_drc.rpt \
   -drc_report_iter_step 1 \
   -droute_end_iter $droute_iterations \
   -verbose 1
+cd $flow_dir
+set_debug_level DRT snapshot 0
+file delete -force $snapshot_dir
 restore_gcell_grid $global_grid
 write_db $build/routed.odb

@@ -28,13 +28,17 @@ run 12 (runs/12_first_routed_signoff.rst): the RTL of the first freeze with the 
 runs/signoff.csv, each failed item in signoff/pending. Runs 13 to 17 each took one class of those
 failures on the netlist of the first freeze (routing cost, clock structure, scan enable and slew,
 IR drop, kit update). The fixes of runs 13, 15 and 16 are merged in the flow and run 17's kit
-scripts stand beside it; run 14's clock trunk was not adopted (run 18). Run 18 (runs/18_frozen_rtl_groute.rst) took the frozen RTL of 79c3810 with the flow of commit 83082ad through global routing: no overflow, setup -16.4 ps and hold -5.0 ps on the flow's parasitics, and its detailed routing was started after these figures were written. Rows that name run 12
-are figures of the old netlist and flow.
+scripts stand beside it; run 14's clock trunk was not adopted (run 18). Run 18 (runs/18_frozen_rtl_groute.rst) took the frozen RTL of 79c3810 with the flow of commit 83082ad through global routing: no overflow, setup -16.4 ps and hold -5.0 ps on the flow's parasitics, and run 19 (runs/19_router_memory_and_shift_hold.rst) took its database into detailed routing
+with the flow of commit f6ab2ca: the router's first iteration ended with 61,292 violations after
+89 minutes at a peak of 32.0 GB, and the run was stopped in its second iteration. Rows that name
+run 12 are figures of the old netlist and flow. The figures of this page come from the runs and
+commits that each row names; the page itself was last brought up to date at commit 3fe1028 and
+the commit that carries this text.
 
 | target | limit | measured | where |
 |---|---|---|---|
 | core clock | 900 MHz (1.111 ns) at SS | run 12 (old netlist): -18.5 ps setup WNS at SS in func, 28 endpoints, on the routed block without the routed-block repair stage. Run 18 (RTL of 79c3810): -16.4 ps at global routing, TNS -0.04 ns (flow estimate) | signoff slack, run 12; flow report, run 18 |
-| hold at FF | 8 ps uncertainty, 10 ps margin | run 12: func -10.9 ps at FF; shift -389 ps at SS on 191 register port paths from reg_clk to clk flops. Run 14 (trunk with reg_clk balanced, not adopted): shift -5.6 ps at SS at the clock-tree stage. Run 18: -5.0 ps at FF at global routing (flow estimate); shift -424.0 ps at SS on the same paths as run 12 | signoff slack, run 12; run 14; run 18 |
+| hold at FF | 8 ps uncertainty, 10 ps margin | run 12: func -10.9 ps at FF; shift -389 ps at SS on 191 register port paths from reg_clk to clk flops. Run 14 (trunk with reg_clk balanced, not adopted): shift -5.6 ps at SS at the clock-tree stage. Run 18: -5.0 ps at FF at global routing (flow estimate); shift -424.0 ps at SS on the same paths as run 12 without the exception, met with it (constraints/shift.sdc, REGISTER PORT INTO CLK; timed by hand on run 18's global-routed database, run 19) | signoff slack, run 12; run 14; runs 18 and 19 |
 | encode latency, first host beat to first wire beat | at most 9 cycles | 7 in the workload, 9 at most over all runs | testbench, commit 79c3810 |
 | encode throughput | 990 beats per 1,000 cycles | 1,000 | testbench, workload, commit 79c3810 |
 | decode throughput | 990 beats per 1,000 cycles | 997 in the workload; 1,000 with sequential inserts at one a cycle and responses for one order | testbench, workload and order_banks, commit 79c3810 |
@@ -73,15 +77,18 @@ are figures of the old netlist and flow.
 ### Open
 - **No full pass of the frozen RTL of 79c3810** beyond global routing (run 18), so no sign-off
   figure stands for it yet. The next full pass is `make signoff` from a clean checkout.
-- Detailed routing: the M2 to M5 via stacks of the old grid held most of run 12's supply-net
-  violations and are halved (run 13), but the router's memory still grows to 30 GB by a third of
-  its first iteration whatever the grid or the allocator (run 13), so a full route still needs
-  more than this 48 GB machine's memory without swap, and the cause is not found. By reasoning
-  only, the memory may simply follow the instance count: run 12's 47.7 GB for about 140,000
-  instances is close to the 0.3 MB an instance that a 59,000-cell block shows here, so fewer
-  cells may be the way to fit. The routing stage now runs until the router converges with 14
-  threads; it has not run to convergence. Run 18's route reached 60% of its first iteration
-  with 21,912 violations in 42.5 GB (run 12: 23,626 in 40.3 GB) and stopped with this work.
+- Detailed routing: the router's memory is understood and fits. The router holds every
+  finished worker, with a 2 um margin of shapes on each side, until its batch ends, and a batch
+  covers about a quarter of the die; on the global router's 0.57 um gcells that held four times
+  the routed area. On 1.14 um gcells the peak was 32.0 GB for the whole first iteration (run 19;
+  run 12: 47.7 GB with a swap file). The time is now the limit: each of the router's first three
+  iterations rips up and routes every net, and the first took 89 minutes with 14 threads and
+  ended with 61,292 violations (M2 end-of-line keep-out 16,911 the largest class), so a route
+  takes more than four hours and a full pass from a clean checkout does not fit six hours with
+  the sign-off run. Why an iteration costs several times what a 59,000-cell block costs here has
+  not been read; the per-iteration reports of run 19 were not kept. The routing stage now writes
+  the router's database after each iteration (the router's snapshot), so that an iteration's
+  wires and violations can be read while the next one runs.
 - The sign-off items that run 12 failed stand in signoff/pending with run 12's figures; the
   pending list has not been through a run of its own, since no full sign-off run has been made on
   the new flow.
@@ -91,10 +98,19 @@ are figures of the old netlist and flow.
   of 79c3810 it missed setup by 53.7 ps and hold by 29.7 ps at global routing, against -16.4 and
   -5.0 ps with the stock tree (run 18). Its nets were timed with M6 and M7 RC, but global routing
   chose their layers freely. The flow went back to the stock tree, so the trunk is not adopted.
-- Shift-mode hold: the reg_clk delay that balanced the register port for shift came with the trunk
-  stage and went with it, and run 18 misses shift hold at SS by 424.0 ps on the register port's
-  paths from reg_clk to clk flops (timed by hand on its global-routed database), as run 12 did.
-- Setup and hold on the routed block: the routed-block repair stage has not run on this design.
+- Shift-mode hold: the register port's paths from reg_clk into clk flops (-424.0 ps at SS on 74
+  endpoints in run 18) are excused for hold by an exception on exactly the 66 scan-flop D pins and
+  8 clock-gate enables that they reach, each of which is held off in shift by its SE from
+  `scan_en`; `make check-shift-exception` proves that on the database and fails on five planted
+  faults (run 19). With it, shift hold was met at SS and FF on run 18's global-routed database,
+  timed by hand. Not yet seen in a sign-off run. The pin list names this netlist's synthesis
+  names, so a new synthesis that renames them fails the check. Capture cycles must pulse clk and
+  reg_clk separately (integration notes, Scan).
+- Setup and hold on the routed block: the routed-block repair stage (flow/eco.tcl, now with slew
+  and capacitance repair) ran on run 12's routed block up to its global routing, with one thread:
+  setup at SS from -18.5 to +7.1 ps, hold at FF from -7.8 to +10.0 ps, 32 slew and 2 capacitance
+  misses repaired, 954 nets to route again. Its global routing did not finish writing its database
+  before the session ended, and its detailed routing has never run.
 - Slew: one net of the decoder's walk (`base0[0]`, 11 loads) still misses at global routing in
   run 15 (349 ps), and hold at FF was -21.6 ps there.
 - The kit ECO (run 17) has not routed its 816 touched nets (the router's pin access ran past 25
@@ -117,9 +133,16 @@ are figures of the old netlist and flow.
   runs; that rests on the count, not on a proof); and, new with the order table's own reset, that
   reset stuck at 0. It changes only the table's power-up state, which the two-state testbench
   cannot see, and the four-state simulation did not catch it either (a scratch run with the reset
-  tied low passed); it has no test yet.
-- The testbench's new checks that were never seen failing: decode resuming after the last insert
-  of the bank-0 stretch, and the count of open orders in one bank. The 16-cycle allowance after
+  tied low passed); it has no test yet. By reasoning from the interface specification, it cannot
+  show at a port: the slots and flags that the delayed reset clears clear themselves, the answer
+  registers are loaded before they are read, the held entry is cleared by the table clear that
+  the specification requires through CONTROL, and the RAM contents are kept across a core reset
+  by the specification. This reasoning is not a proof.
+- The testbench's checks of the bank-0 stretch: the decode-resume check was seen failing once
+  (a scratch fault that kept the bank closed 32 cycles after a forced insert gave "decode stood
+  still for 40 cycles"), but its "did not resume" branch was never seen failing. The count of
+  open orders in one bank guards the testbench's own bookkeeping and cannot fail by any design
+  fault (it fired only on a scratch fault in the testbench). The 16-cycle allowance after
   the last insert is the testbench's own, not a figure of the specification.
 - The back-to-back stretch that covers the program fetch is judged by the bench's latency check
   alone; nothing fails if a later change takes its messages out of that check.
@@ -135,8 +158,8 @@ are figures of the old netlist and flow.
 The project needs the `signoff` command (the sign-off tool of this machine), Yosys with
 `read_slang`, OpenROAD, OpenSTA, Verilator, Icarus Verilog, KLayout and the ORFS ASAP7 platform in
 `$FLOW_HOME/platforms/asap7`. Only `SIGNOFF PASS` from `signoff run signoff/cheviot_oec.toml`
-signs the block off. Detailed routing has needed about 48 GB of memory (runs 07 and 12), more
-than this 48 GB machine holds without swap (run 13).
+signs the block off. Detailed routing peaks at about 32 GB with the routing stage's 1.14 um
+gcells (run 19).
 
 ## Build and test
 
@@ -149,7 +172,7 @@ than this 48 GB machine holds without swap (run 13).
 | `make check-views-faults` | runs the view check on nine damaged copies and fails if any of them passes |
 | `make ir` | the flow's static drop estimate on the placed database, fed from the sign-off source points |
 | `make signoff` | everything to GDS and the views, the full `signoff run`, then the own checks below; fails if any of them fails. `SIGNOFF_FLAGS=--record` renews runs/signoff.csv from the run, and `FINAL_FROM=routed` builds the final stage from the routing stage without the ECO stage |
-| `make own-checks` | scan chains (`check-chains`), the scan shift simulation through all 16 chains (`check-scan-shift`), the four-state reset simulation (`check-fourstate`), the SLVT share and flop Vt (`check-vt`), utilization (`check-utilization`), insertion delay and skew at both corners (`check-clock-tree`) |
+| `make own-checks` | scan chains (`check-chains`), the scan shift simulation through all 16 chains (`check-scan-shift`), the four-state reset simulation (`check-fourstate`), the SLVT share and flop Vt (`check-vt`), utilization (`check-utilization`), insertion delay and skew at both corners (`check-clock-tree`), and the shift-mode hold exception's proof (`check-shift-exception`: each excused pin is a scan-flop D pin or a clock-gate enable whose SE comes from `scan_en` through buffers) |
 | `make check-grid` | each supply net of the placed database in one piece and reaching every cell (`check_power_grid`, one session a net) |
 | `make check-faults` | runs each own check on its planted faults and fails if one of them passes |
 | `make kit` | the late kit release from the installed kit into build/cheviot_oec/kit: withdrawn cells by rule, Liberty and LEF without them, setRC.tcl and extraction rules with the new capacitance (run 17) |
