@@ -154,7 +154,7 @@ set vt_fillers {FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R FILLER_ASAP7_75t_SL FIL
 # runs until the router converges (at most 64 iterations). The thread count is fixed so that runs
 # repeat exactly.
 set droute_threads 14
-set droute_iterations 63
+set droute_iterations 63                   ;# -droute_end_iter, the last iteration the router may start
 set droute_gcell_factor 2                  ;# 1.14 um gcells for the router, see coarsen_gcell_grid
 
 # KIT UPDATE
