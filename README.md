@@ -30,10 +30,14 @@ failures on the netlist of the first freeze (routing cost, clock structure, scan
 IR drop, kit update). The fixes of runs 13, 15 and 16 are merged in the flow and run 17's kit
 scripts stand beside it; run 14's clock trunk was not adopted (run 18). Run 18 (runs/18_frozen_rtl_groute.rst) took the frozen RTL of 79c3810 with the flow of commit 83082ad through global routing: no overflow, setup -16.4 ps and hold -5.0 ps on the flow's parasitics, and run 19 (runs/19_router_memory_and_shift_hold.rst) took its database into detailed routing
 with the flow of commit f6ab2ca: the router's first iteration ended with 61,292 violations after
-89 minutes at a peak of 32.0 GB, and the run was stopped in its second iteration. Rows that name
-run 12 are figures of the old netlist and flow. The figures of this page come from the runs and
-commits that each row names; the page itself was last brought up to date at commit 3fe1028 and
-the commit that carries this text.
+89 minutes at a peak of 32.0 GB, and the run was stopped in its second iteration. Run 20
+(runs/20_clean_build_route.rst) rebuilt the same RTL from an empty build folder with the flow of
+commit 00ebb14: global routing ended with no overflow, setup -9.6 ps and hold +2.8 ps on the flow's
+parasitics, and the router's first two iterations took 38.8 and 68.7 minutes on a quiet machine
+and left 61,353 and then 9,206 violations (peak 34.9 GB); its third iteration was running when
+this page was written. Rows that name run 12 are figures of the old netlist and flow. The figures
+of this page come from the runs and commits that each row names; the page itself was last brought
+up to date at the commit that carries this text (after 00ebb14).
 
 | target | limit | measured | where |
 |---|---|---|---|
@@ -81,14 +85,19 @@ the commit that carries this text.
   finished worker, with a 2 um margin of shapes on each side, until its batch ends, and a batch
   covers about a quarter of the die; on the global router's 0.57 um gcells that held four times
   the routed area. On 1.14 um gcells the peak was 32.0 GB for the whole first iteration (run 19;
-  run 12: 47.7 GB with a swap file). The time is now the limit: each of the router's first three
-  iterations rips up and routes every net, and the first took 89 minutes with 14 threads and
-  ended with 61,292 violations (M2 end-of-line keep-out 16,911 the largest class), so a route
-  takes more than four hours and a full pass from a clean checkout does not fit six hours with
-  the sign-off run. Why an iteration costs several times what a 59,000-cell block costs here has
-  not been read; the per-iteration reports of run 19 were not kept. The routing stage now writes
-  the router's database after each iteration (the router's snapshot), so that an iteration's
-  wires and violations can be read while the next one runs.
+  run 12: 47.7 GB with a swap file) and 34.9 GB through the second (run 20). The time is now the
+  limit: each of the router's first three iterations rips up and routes every net. On a quiet
+  machine they took 38.8 and 68.7 minutes for the first two (run 20; 89 minutes for the first in
+  run 19, which shared the machine) and left 61,353 and 9,206 violations, M2 end-of-line
+  keep-out the largest class in both (16,590, then 3,819). Whether the router converges, and in
+  what time, is not known yet: run 20 was in its third iteration when this page was written. With
+  about 3 hours for routing on top of about 40 minutes to global routing and the sign-off run (210
+  minutes in run 12), a full pass from a clean checkout would not fit six hours. Where the
+  remaining violations lie has not been read. The routing stage writes the router's database after
+  each iteration (the router's snapshot), so that an iteration's wires and violations can be read
+  while the next one runs.
+- The clock tree and the dense places (pin access in the encoder's crossbar and the decoder's price
+  scaling) have had no new trial since run 18.
 - The sign-off items that run 12 failed stand in signoff/pending with run 12's figures; the
   pending list has not been through a run of its own, since no full sign-off run has been made on
   the new flow.
