@@ -52,6 +52,25 @@ The router wrote no wire on M1, M8 or M9 in either iteration (wire length 0 on e
 routing stage gives it no -bottom_routing_layer or -top_routing_layer; it keeps to the global
 routes' M2 to M7.
 
+The report after iteration 1 (route_drc.rpt-1.rpt, 7,634 entries) was sorted by the units of the
+nets that each entry names and by 40 x 25 um tile of its lower left corner:
+
+===================================== ========== =====================================
+place                                 entries    note
+===================================== ========== =====================================
+u_encoder/u_crossbar                  2,211      29%
+u_decoder/u_scale                     1,440      19%
+top-level and unnamed nets            1,428      ports, clock nets, buffers
+u_decoder/u_walk                      569
+u_order_table                         470
+VDD or VSS among the sources          293        4% (run 12: 2,685 of 10,024)
+tile x 120-160 um, y 125-150 um       560        the densest tile of run 13 as well
+tiles x 160-280 um, y 50-75 um        1,461      four tiles in a row
+===================================== ========== =====================================
+
+The grid's via stacks are no longer a main cause. Half of what is left lies in the two dense
+places that runs 09 to 13 found, so pin access there is the next target.
+
 The route was in its iteration 2 when this record was written (10% after 4.4 minutes). The
 database after each iteration stays in the build folder while the stage runs.
 
@@ -59,8 +78,8 @@ What went unchecked
 -------------------
 
 * The router's later iterations and its final count; the stage had not ended.
-* The places of the remaining violations (the reports route_drc.rpt-1.rpt onward and the
-  iteration snapshots were not read yet).
+* The remaining violations beyond the count by unit and tile above: the iteration snapshots were
+  not opened, and no violation was looked at in the layout.
 * Everything after routing: the routed-block repair stage, the final stage, GDS, views, the own
   checks and sign-off.
 * No clock-tree trial and no trial on the dense places (padding of the high-pin cells) ran beside
