@@ -71,7 +71,8 @@ tiles x 160-280 um, y 50-75 um        1,461      four tiles in a row
 The grid's via stacks are no longer a main cause. Half of what is left lies in the two dense
 places that runs 09 to 13 found, so pin access there is the next target.
 
-The route was in its iteration 2 when this record was written (10% after 4.4 minutes). The
+The route was in its iteration 2 when this record was written, at 90% after 50.8 minutes with
+7,797 violations counted so far (the router's progress line). The
 database after each iteration stays in the build folder while the stage runs.
 
 What went unchecked
