@@ -94,7 +94,7 @@ $(BUILD)/stitched.odb: $(BUILD)/stitched.sum
 	$(call run,stitch) $(OPENROAD) flow/stitch.tcl > $(LOGS)/stitch.log 2>&1 || { tail -20 $(LOGS)/stitch.log; exit 1; }
 	@cat $(LOGS)/stitch.time
 
-$(BUILD)/placed.sum: $(BUILD)/stitched.odb flow/common.tcl flow/corners.tcl flow/detail.tcl flow/scan_timing.tcl constraints/func.sdc FORCE
+$(BUILD)/placed.sum: $(BUILD)/stitched.odb flow/common.tcl flow/detail.tcl flow/scan_timing.tcl constraints/func.sdc FORCE
 	$(call stamp,PLACEMENT)
 
 $(BUILD)/placed.odb: $(BUILD)/placed.sum

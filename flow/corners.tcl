@@ -29,7 +29,6 @@ proc load_stage_corners {stage} {
 # Hold buffers crowd the RAM pins and the channels between macros, where the default search window
 # can find no room; legalization then widens it.
 proc legalize {} {
-  pad_dense_cells
   if {[catch {detailed_placement} message]} {
     puts "Detailed placement failed ($message), again with a wider window"
     detailed_placement -max_displacement {2000 400}
@@ -50,28 +49,4 @@ proc repair_hold {} {
 
 proc keep_buffer_pruning {} {
   reset_opt_config -disable_buffer_pruning
-}
-
-# Pin access in the dense places. About half of the router's violations after its second
-# iteration lay in the encoder's crossbar and the decoder's price scaling (run 20), the places
-# densest in cells with six or more signal pins (OA222x2 the most, run 13). Their M1 pins are
-# reached through V1 and M2, so two such cells side by side compete for the same few M2 tracks,
-# and 1,013 pairs of them abutted after detailed placement (run 21). Each such cell keeps one site
-# free on either side in every legalization, from detailed placement on.
-set dense_cell_pins 6
-set dense_cell_padding 1
-proc pad_dense_cells {} {
-  set masters {}
-  foreach lib [[ord::get_db] getLibs] {
-    foreach master [$lib getMasters] {
-      if {[$master getType] ne "CORE"} continue
-      set pins 0
-      foreach mterm [$master getMTerms] {
-        if {[$mterm getSigType] eq "SIGNAL"} { incr pins }
-      }
-      if {$pins >= $::dense_cell_pins} { lappend masters [$master getName] }
-    }
-  }
-  set_placement_padding -masters $masters -left $::dense_cell_padding -right $::dense_cell_padding
-  puts "Padding [llength $masters] masters with $::dense_cell_pins or more signal pins by $::dense_cell_padding sites"
 }

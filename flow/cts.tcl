@@ -99,7 +99,6 @@ global_connect
 
 # TIMING WITH THE TREE
 set_propagated_clock [all_clocks]
-pad_dense_cells
 detailed_placement
 estimate_parasitics -placement
 file mkdir $build/reports

@@ -1,6 +1,5 @@
 source flow/settings.tcl
 source flow/common.tcl
-source flow/corners.tcl
 set_thread_count $threads
 load_stage stitched
 read_sdc $sdc
@@ -13,7 +12,6 @@ estimate_parasitics -placement
 repair_design -slew_margin $place_slew_margin -cap_margin $place_cap_margin
 
 # DETAILED PLACEMENT
-pad_dense_cells
 detailed_placement
 optimize_mirroring
 check_placement -verbose
