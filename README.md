@@ -34,10 +34,15 @@ with the flow of commit f6ab2ca: the router's first iteration ended with 61,292 
 (runs/20_clean_build_route.rst) rebuilt the same RTL from an empty build folder with the flow of
 commit 00ebb14: global routing ended with no overflow, setup -9.6 ps and hold +2.8 ps on the flow's
 parasitics, and the router's first two iterations took 38.8 and 68.7 minutes on a quiet machine
-and left 61,353 and then 9,206 violations (peak 34.9 GB); its third iteration was running when
-this page was written. Rows that name run 12 are figures of the old netlist and flow. The figures
-of this page come from the runs and commits that each row names; the page itself was last brought
-up to date at the commit that carries this text (after 00ebb14).
+and left 61,353 and then 9,206 violations (peak 34.9 GB); it was stopped in its third iteration.
+Run 21 (runs/21_dense_cell_padding.rst) rebuilt the same RTL twice more: with run 20's flow it
+repeated run 20's global-routing figures to the digit, and with padding around the cells of six or
+more signal pins (commit 6c05884) the router left 61,346 and 8,825 violations after its first two
+iterations, for 1.6 and 1.5 times the time, so the padding was taken out again (commit c268fa4);
+that route was in its third iteration when this page was written. Rows that name run 12 are
+figures of the old netlist and flow. The figures of this page come from the runs and commits that
+each row names; the page itself was last brought up to date at the commit that carries this text
+(after c268fa4), and the flow there is the flow of run 20.
 
 | target | limit | measured | where |
 |---|---|---|---|
@@ -95,11 +100,20 @@ up to date at the commit that carries this text (after 00ebb14).
   minutes in run 12), a full pass from a clean checkout would not fit six hours. Of the
   violations left after the second iteration, 29% name nets of the encoder's crossbar and 19% of
   the decoder's price scaling, and 4% a supply net (run 12: 27%), so pin access in the two dense
-  places is the next target. The routing stage writes the router's database after
-  each iteration (the router's snapshot), so that an iteration's wires and violations can be read
-  while the next one runs.
-- The clock tree and the dense places (pin access in the encoder's crossbar and the decoder's price
-  scaling) have had no new trial since run 18.
+  places was tried next (run 21): padding so that no two cells of six or more signal pins abut
+  left those shares as they were (crossbar 2,168 and price scaling 1,426 entries after the second
+  iteration, against 2,211 and 1,440) and cost the router half as much time again, so it is not
+  adopted. The cost is first one of size: the router sees 143,611 nets and 152,125 components,
+  and synthesis gives 132,369 instances against the plan's 52,000 cells (run 21). With the RTL
+  frozen, the next lever is the netlist that synthesis builds; no trial of it has run. The
+  routing stage writes the router's database after each iteration (the router's snapshot), so
+  that an iteration's wires and violations can be read while the next one runs.
+- Clock tree: SLVT buffers in the stock tree (run 21, the tree alone on placement estimates with
+  M5's clock RC) took the latest sink at SS from 650.9 to 567.9 ps and skew from 156.8 to
+  110.7 ps, still far over 350 and 80 ps. The tree reaches every sink through a root near the
+  middle of the sinks and six H-tree levels (average sink wire 515 um on the clock-gate tree), so
+  the next trial is a structural one: a trunk from the pin on M6 and M7 with large SLVT buffers,
+  and fewer levels below it and below the clock gates. Not adopted yet; the flow's tree is LVT.
 - The sign-off items that run 12 failed stand in signoff/pending with run 12's figures; the
   pending list has not been through a run of its own, since no full sign-off run has been made on
   the new flow.
