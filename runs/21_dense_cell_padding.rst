@@ -173,16 +173,20 @@ Judgement
 
 * Padding is not adopted (commit c268fa4 takes it out). No two dense cells abutted, yet the
   router's counts in the crossbar and the price scaling after iteration 1 fell by 2% and 1%, and
-  the whole count by 4%, while iterations 0 and 1 took 1.6 and 1.5 times as long. Neighbouring many-pin cells
-  are not what makes the dense places expensive. What is left there is more likely the number of
-  pins and nets that the router must reach in a small area (the tiles kept 1,519 pins per 100 um2),
-  which padding does not change; that is a reading, not a measurement.
+  the whole count by 4%, while iterations 0 and 1 took 1.6 and 1.5 times as long. Neighbouring
+  many-pin cells are not what makes the dense places expensive. What is left there is more likely
+  the number of pins and nets that the router must reach in a small area (the tiles kept 1,519 pins
+  per 100 um2), which padding does not change; that is a reading, not a measurement.
 * The routing cost is first a matter of size. The router sees 143,611 nets and 152,125 components
   (route.log), against about 59,000 cells in the flat block that routes here in about 50 minutes on
   8 cores; the synthesized netlist holds 132,369 instances (19,940 flops, 14,424 buffers, which
   global placement removes with ``remove_buffers`` before its own repair) against the plan's 52,000
-  cells. Run 20's iteration 0 alone used 8.5 CPU hours. With the RTL frozen, the lever left is the
-  netlist that synthesis builds from it.
+  cells. At global routing (21a) the block holds 152,194 instances: 85,679 logic cells, 12,085
+  inverters, 19,940 flops, 15,390 buffers
+  (repair and clock tree), 6,389 hold delay cells, 1,169 clock-gate
+  copies, 567 tie cells, 10,955 tap and end cells and 20 macros (counted by master name on 21a's
+  groute.odb). Run 20's iteration 0 alone used 8.5 CPU hours. With the RTL frozen, the lever left
+  is the netlist that synthesis builds from it.
 * The clock tree needs a change of structure, not of cell flavour: SLVT buffers take 83 ps off the
   latest sink at SS, and 568 ps remain (M5 clock RC, placement estimate) against 350. The trunk of
   run 14 (433 ps at SS at its clock stage) is the closer start: from the pin to the regions on M6
