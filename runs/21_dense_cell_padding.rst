@@ -180,13 +180,16 @@ Judgement
 * The routing cost is first a matter of size. The router sees 143,611 nets and 152,125 components
   (route.log), against about 59,000 cells in the flat block that routes here in about 50 minutes on
   8 cores; the synthesized netlist holds 132,369 instances (19,940 flops, 14,424 buffers, which
-  global placement removes with ``remove_buffers`` before its own repair) against the plan's 52,000
-  cells. At global routing (21a) the block holds 152,194 instances: 85,679 logic cells, 12,085
-  inverters, 19,940 flops, 15,390 buffers
-  (repair and clock tree), 6,389 hold delay cells, 1,169 clock-gate
+  global placement removes with ``remove_buffers`` before its own repair) against the
+  specification's 52,000 cells (the design plan corrected its own estimate to about 121,000). At
+  global routing (21a) the block holds 152,194 instances: 85,679 logic cells, 12,085 inverters,
+  19,940 flops, 15,390 buffers (repair and clock tree), 6,389 hold delay cells, 1,169 clock-gate
   copies, 567 tie cells, 10,955 tap and end cells and 20 macros (counted by master name on 21a's
-  groute.odb). Run 20's iteration 0 alone used 8.5 CPU hours. With the RTL frozen, the lever left
-  is the netlist that synthesis builds from it.
+  groute.odb). By unit at synthesis (cells.rpt of 21a): the decoder's walk 23,181, the encoder's
+  crossbar 20,088, the price scaling 17,085, the encoder's output 10,840, the decoder's sequencer
+  8,354, its output 7,697, the encoder's sequencer 7,572, each skid buffer 6,551, the order table
+  6,506. Run 20's iteration 0 alone used 8.5 CPU hours. With the RTL frozen, the lever left is the
+  netlist that synthesis builds from it.
 * The clock tree needs a change of structure, not of cell flavour: SLVT buffers take 83 ps off the
   latest sink at SS, and 568 ps remain (M5 clock RC, placement estimate) against 350. The trunk of
   run 14 (433 ps at SS at its clock stage) is the closer start: from the pin to the regions on M6
