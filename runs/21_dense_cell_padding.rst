@@ -189,7 +189,10 @@ Judgement
   crossbar 20,088, the price scaling 17,085, the encoder's output 10,840, the decoder's sequencer
   8,354, its output 7,697, the encoder's sequencer 7,572, each skid buffer 6,551, the order table
   6,506. Run 20's iteration 0 alone used 8.5 CPU hours. With the RTL frozen, the lever left is the
-  netlist that synthesis builds from it.
+  netlist that synthesis builds from it. One probe of it ran: flow/synth.tcl with ABC's delay
+  target taken out (``abc`` without ``-D``, one thread, not judged further) gave 132,369 instances
+  again and 30,962 um2 (30,939.5 with it), so the count is set before technology mapping, by the
+  coarse netlist, not by the mapping's delay target.
 * The clock tree needs a change of structure, not of cell flavour: SLVT buffers take 83 ps off the
   latest sink at SS, and 568 ps remain (M5 clock RC, placement estimate) against 350. The trunk of
   run 14 (433 ps at SS at its clock stage) is the closer start: from the pin to the regions on M6
