@@ -191,8 +191,9 @@ Judgement
   6,506. Run 20's iteration 0 alone used 8.5 CPU hours. With the RTL frozen, the lever left is the
   netlist that synthesis builds from it. One probe of it ran: flow/synth.tcl with ABC's delay
   target taken out (``abc`` without ``-D``, one thread, not judged further) gave 132,369 instances
-  again and 30,962 um2 (30,939.5 with it), so the count is set before technology mapping, by the
-  coarse netlist, not by the mapping's delay target.
+  again and 30,962 um2 (30,939.5 with it), which suggests that the count is set by the coarse
+  netlist before technology mapping rather than by the mapping's delay target (a reading from one
+  probe).
 * The clock tree needs a change of structure, not of cell flavour: SLVT buffers take 83 ps off the
   latest sink at SS, and 568 ps remain (M5 clock RC, placement estimate) against 350. The trunk of
   run 14 (433 ps at SS at its clock stage) is the closer start: from the pin to the regions on M6
