@@ -105,7 +105,8 @@ each row names; the page itself was last brought up to date at the commit that c
   iteration, against 2,211 and 1,440) and cost the router half as much time again, so it is not
   adopted. The cost is first one of size: the router sees 143,611 nets and 152,125 components,
   and synthesis gives 132,369 instances against the specification's 52,000 cells (run 21). With the RTL
-  frozen, the next lever is the netlist that synthesis builds; no trial of it has run. The
+  frozen, the next lever is the netlist that synthesis builds; one probe (ABC without its delay target)
+  gave the same instance count, and no trial of it has reached placement. The
   routing stage writes the router's database after each iteration (the router's snapshot), so
   that an iteration's wires and violations can be read while the next one runs.
 - Clock tree: SLVT buffers in the stock tree (run 21, the tree alone on placement estimates with
