@@ -108,6 +108,7 @@ router                                 run 20                     run 21b
 iteration 0: violations, time, CPU     61,353, 38.8 min, 8.5 h    61,346, 63.2 min, 13.7 h
 iteration 1: violations, time, CPU     9,206, 68.7 min, 14.7 h    8,825, 102.7 min, 22.1 h
 M2 end-of-line keep-out, iteration 1   3,819                      3,462
+iteration 2: violations, time, CPU     7,797 at 90%, 50.8 min     8,118, 82.1 min, 17.2 h
 peak memory                            34.9 GB                    35.0 GB
 ====================================== ========================== ==========================
 
@@ -205,8 +206,9 @@ Judgement
 What went unchecked
 -------------------
 
-* 21b's router after iteration 1: it was in iteration 2 when this record was written, and its
-  later counts are not recorded here.
+* 21b's router after iteration 2 (8,118 violations, the router's line ``Number of violations =
+  8118``, 82.1 minutes): it was in iteration 3 when this record was written, so its convergence is
+  not known. Its iteration 2 report was not sorted by unit.
 * 21a was not routed in this session (run 20 is its route).
 * Padding's effect on setup and hold after routing; its global-routing figures only.
 * The SLVT tree was measured as a tree only: no timing repair, global routing or hold figures, and the

@@ -38,7 +38,7 @@ run     change                                   stage reached  WNS (ps)  TNS (n
 19      route of 18, 1.14 um gcells, shift hold  route, iter 1  n/a       n/a        n/a    n/a        61,292 35,374
 20      clean build of 79c3810, route snapshots  route, iter 2  -9.6      -0.03      +2.8   0          9,206  35,386
 21a     clean rebuild with run 20's flow         global route   -9.6      -0.03      +2.8   0          n/a    35,386
-21b     padding of 6-pin cells (not adopted)     route, iter 2  -20.6     -0.06      -1.9   0          8,825  35,377
+21b     padding of 6-pin cells (not adopted)     route, iter 3  -20.6     -0.06      -1.9   0          8,118  35,377
 ======= ======================================== ============== ========= ========== ====== ========== ====== ============
 
 Area includes the 14,393 um2 of macros. The records: 01_trial_synthesis.rst, 02_placed_timing.rst,
@@ -50,7 +50,7 @@ netlist of the first freeze (cf6379a), each from run 11 or 12 with one class of 
 The DRC column of runs 07, 09, 10 and 12 is the router's count after its last finished iteration.
 Run 12's timing columns are sign-off's (signoff timing, extracted, func mode). Run 13 was stopped
 in its first routing iteration (10,103 violations at 30%, against 12,806 in run 12), and its timing
-columns are those of global routing. Run 19's DRC column is the router's count after iteration 0; it was stopped in iteration 1. Run 20's timing columns are global routing's and its DRC column the router's count after iteration 1, and so are run 21b's; run 21a was not routed. Run 14's are the clock-tree stage's (its global routing was
+columns are those of global routing. Run 19's DRC column is the router's count after iteration 0; it was stopped in iteration 1. Run 20's timing columns are global routing's and its DRC column the router's count after iteration 1; run 21b's timing columns are global routing's and its DRC column the count after iteration 2; run 21a was not routed. Run 14's are the clock-tree stage's (its global routing was
 stopped in hold repair), and run 16 changed only the grid of run 12's routed block for the ir item. Run 17's are the
 flow's, with the kit release's capacitance, extracted for untouched nets and estimated from
 placement for the nets that the ECO changed. The pictures:

@@ -39,7 +39,8 @@ Run 21 (runs/21_dense_cell_padding.rst) rebuilt the same RTL twice more: with ru
 repeated run 20's global-routing figures to the digit, and with padding around the cells of six or
 more signal pins (commit 6c05884) the router left 61,346 and 8,825 violations after its first two
 iterations, for 1.6 and 1.5 times the time, so the padding was taken out again (commit c268fa4);
-that route was in its third iteration when this page was written. Rows that name run 12 are
+that route left 8,118 after its third iteration (82.1 minutes) and was in its fourth when this
+page was written. Rows that name run 12 are
 figures of the old netlist and flow. The figures of this page come from the runs and commits that
 each row names; the page itself was last brought up to date at the commit that carries this text
 (after c268fa4), and the flow there is the flow of run 20.
